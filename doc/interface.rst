@@ -1,0 +1,160 @@
+Luckau-VRF interface
+====================
+
+The block ``vrf`` has a track input stream and a result output stream on
+``clk``, an AXI4-Lite register slave on ``aclk``, and scan ports. Word
+formats, arithmetic and event processing are given in the Luckau-VRF
+specification. This description gives what can be seen at the ports and in
+the registers, and the outcome wherever two requests meet.
+
+Ports
+-----
+
+===================  =====  =====  ===================================================
+Port                 Dir    Width  Function
+===================  =====  =====  ===================================================
+clk                  in     1      1.0 GHz clock
+rst_n                in     1      clk-domain reset, active low, asynchronous assert
+aclk                 in     1      500 MHz clock, synchronous to clk
+aresetn              in     1      aclk-domain reset, active low, asynchronous assert
+trk_valid            in     1      track word valid
+trk_ready            out    1      track word accepted when both are high
+trk_data             in     96     track or candidate word
+res_valid            out    1      result word valid
+res_ready            in     1      result word accepted when both are high
+res_data             out    64     track result or vertex record
+s_axi_aw*            in     16+3   write address (awaddr, awprot), awvalid, awready out
+s_axi_w*             in     32+4   write data (wdata, wstrb), wvalid, wready out
+s_axi_b*             out    2      write response (bresp), bvalid, bready in
+s_axi_ar*            in     16+3   read address (araddr, arprot), arvalid, arready out
+s_axi_r*             out    32+2   read data (rdata, rresp), rvalid, rready in
+scan_en              in     1      scan shift enable
+scan_in              in     16     scan chain inputs
+scan_out             out    16     scan chain outputs
+===================  =====  =====  ===================================================
+
+The streams follow the usual valid/ready rules. The block holds res_valid
+and res_data until the word is accepted. A source may change trk_data while
+trk_ready is low, and the block reads it only in the cycle of a transfer.
+
+Track input
+-----------
+
+trk_ready is low while the clk domain is in reset, between events while
+CTRL.enable is low, while the event to be opened waits for its parity to be
+free, and while the next track has no lane slot. Candidate words are taken
+one a cycle. With trk_valid held high, tracks are taken at LANES per four
+cycles. Words are discarded, dropped or used as the framing rules of the
+specification say (``first`` after reset, a candidate after a track, tracks
+beyond 256).
+
+Result output
+-------------
+
+For each event the block sends its track results in input order, then 32
+vertex records in slot order, the last with ``last`` set. An event with no
+track sends the 32 records alone. res_valid is low while the clk domain is in
+reset. A stall on res_ready of any length loses nothing.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Only full-word writes
+(s_axi_wstrb = 4'b1111) are accepted. s_axi_awprot and s_axi_arprot are
+ignored. A response is OKAY (2'b00) or SLVERR (2'b10).
+
+=======  ==========  ======  ========  ==========================================================
+Offset   Name        Access  Reset     Fields
+=======  ==========  ======  ========  ==========================================================
+0x0000   CTRL        RW      0         0 enable
+0x0004   STATUS      RO      0x1       0 idle, 1 overflow, 2 discard, 3 event open
+0x0008   BEAM_X      RW      0         15:0 beamline x (signed, position LSB)
+0x000C   BEAM_Y      RW      0         15:0 beamline y (signed, position LSB)
+0x0010   EVENTS      RO      0         events whose last record has been accepted (wraps)
+0x0014   DROPPED     RO      0         15:0 tracks dropped beyond the 256th (saturates)
+0x0018   DISCARDED   RO      0         15:0 words discarded by the framing rules (saturates)
+0x001C   CLEAR       WO      -         0 write 1 to clear EVENTS, DROPPED, DISCARDED and
+                                       STATUS bits 2:1
+0x0020   ID          RO      -         0x56524600 + LANES
+0x1000   PHI         RW      -         phi table, entry i at 0x1000 + 8i
+0x2000   WEIGHT      RW      -         weight table, entry i at 0x2000 + 8i
+0x3000   GAIN        RW      -         gain table, entry i at 0x3000 + 8i
+=======  ==========  ======  ========  ==========================================================
+
+Unused bits read as 0 and writes to them are ignored. STATUS.overflow and
+STATUS.discard are sticky. STATUS.idle is 1 when CTRL.enable is 0 and no
+event is open or in flight. STATUS.event open is 1 from the acceptance of an
+event's first word to that of its last word.
+
+A table entry is 64 bits. Its low word is at offset +0 and its high word at
++4. A write of the low word is held in a staging register. A write of the
+high word writes the entry with the high word and the staging register, so
+software writes the low word first. A read of either word returns that half
+of the entry as it is in the table.
+
+Access errors
+~~~~~~~~~~~~~
+
+These accesses get SLVERR and have no effect (a read returns 0):
+
+- any offset not in the table above, a write to a read-only register, and a
+  read of CLEAR;
+- a write whose strobes are not all set;
+- an access to PHI, WEIGHT, GAIN, BEAM_X or BEAM_Y while STATUS.idle is 0,
+  reads included, and a write of the staging register included.
+
+Requests that meet
+------------------
+
+====================================================  ================================================
+Case                                                  Outcome
+====================================================  ================================================
+AXI write and read valid in the same aclk cycle        The write is taken first and the read after its
+                                                      response. One transfer is in flight at a time.
+Write of CTRL.enable to 0 during an event              The event and all accepted events finish.
+                                                      trk_ready falls at the next event boundary.
+Write of CTRL.enable to 1 with events in flight        Accepted at once. New events open as parity
+                                                      allows.
+Table or beamline access while not idle                SLVERR, no effect.
+Register read in the cycle of a hardware update        The read returns the value before the update.
+CLEAR in the cycle of a counter increment              The counter reads 0 afterwards (the increment is
+                                                      lost).
+Contributions of several tracks to one vertex          The sums are exact in any order, so the result
+in one frame or in consecutive frames                  does not depend on lane or timing.
+Two candidates for one slot in one event               The later one sets the seed.
+Solver write and vertex-record read in one cycle       The write is done first, and the record read
+                                                      waits a cycle. The record order is unchanged.
+AXI transfer accepted, then rst_n alone                Completes with SLVERR and has no effect. No new
+                                                      transfer is accepted until rst_n has ended.
+AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
+                                                      effect, otherwise not. Its response is dropped.
+                                                      Nothing is repeated after the reset.
+Words on trk_data during rst_n                         Not accepted (trk_ready low). After the reset,
+                                                      words are discarded up to the next ``first``.
+====================================================  ================================================
+
+Resets
+------
+
+=========  ==================  ===================================================
+Reset      Minimum length      Ports that accept nothing while it lasts
+=========  ==================  ===================================================
+rst_n      16 clk cycles       trk (trk_ready low), res (res_valid low), AXI
+                               (all ready and valid outputs low)
+aresetn    8 aclk cycles       AXI (all ready and valid outputs low)
+=========  ==================  ===================================================
+
+Each reset may be asserted at any time, alone or with the other. Each port
+accepts a transfer in the first cycle after its reset has ended.
+
+Integration
+-----------
+
+- clk and aclk must come from one source with the rising edges of aclk on
+  every second rising edge of clk, and with at most 20 ps of skew between the
+  two pins.
+- In shift mode both clocks run at 100 MHz with scan_en high. Chain 15 is
+  clocked by aclk, chains 0 to 14 by clk.
+- The supply pins are the M8 and M9 straps. The 20 x 20 um area at the
+  northeast corner is left for the chip's process and thermal monitor, with
+  no cells or signal routing inside the block.

@@ -1,0 +1,621 @@
+Luckau-VRF specification
+========================
+
+Luckau-VRF refits the tracks of one bunch crossing to their vertices. It is one
+flat hard macro, ``vrf``, in ASAP7, closed at 1.0 GHz at the SS corner (0.63 V,
+100 C). The trigger runs 24 of these blocks time-multiplexed, so each block
+sees one crossing in 24: an event of up to 32 vertex candidates and 256 tracks
+every 600 cycles. We process an event in two passes around a vertex solve, and
+we keep two events in flight so that pass one of event N+1 overlaps the solve
+and pass two of event N.
+
+This document is the specification from which the RTL, the reference model
+and the testbench are written. The ports and registers are given in the
+Luckau-VRF interface description.
+
+Event flow
+----------
+
+An event arrives on the track stream as a sequence of words. The first word
+has ``first`` set and the last has ``last`` set (a word may carry both). The
+vertex candidate words come first, then 0 to 256 track words.
+
+- A candidate word writes the seed z of its slot into the event's seed bank
+  and sets the slot's bit in the event's candidate mask. The mask is cleared
+  when the event's first word is accepted. A second candidate for the same
+  slot overwrites the first.
+- Each track is linearized about the seed of its vertex (pass one) and its
+  contribution is added to the running sums of that vertex. The track is also
+  written, with its sin and cos, to the event buffer of the event's parity.
+- When pass one of the event has drained, the solver reads the sums of each
+  of the 32 slots, solves the 3x3 system and writes the offset of the vertex
+  from its seed to the vertex memory.
+- Pass two reads each track back in input order, corrects curvature, phi and
+  cot theta at the solved vertex and sends the result on the result stream.
+  The 32 vertex records follow in slot order, the last with ``last`` set.
+
+Events take the parities 0, 1, 0, 1 in order of arrival, starting at 0 after
+reset of the clk domain. The parity selects the event buffer, the seed bank,
+the candidate mask and the half of the sum banks.
+
+Input framing and errors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input unit is either between events or inside one.
+
+- Between events, a word without ``first`` is accepted and discarded, and the
+  discard counter is incremented. A word with ``first`` opens an event. After
+  a reset of the clk domain the input is between events, so the rest of an
+  event that was cut by the reset is discarded up to the next ``first``.
+- Inside an event, ``first`` is ignored. A word with ``last`` closes the event.
+- A candidate word that comes after the event's first track word is discarded
+  and the discard counter is incremented. Its ``last`` bit still closes the
+  event.
+- Track words beyond the 256th are accepted and dropped (only their ``last``
+  bit is used). They set STATUS.overflow and increment the drop counter, so
+  the sums cannot wrap and the event buffer address cannot roll over.
+- A track whose vertex index has no candidate in the event's mask makes no
+  contribution to the sums, and pass two leaves it uncorrected with flag
+  ``uncorrected`` set. Its results therefore never depend on an earlier event.
+
+Enable and idle
+~~~~~~~~~~~~~~~
+
+CTRL.enable lets the input open events. While it is low, trk_ready is low
+between events. Clearing it during an event lets the input finish that event,
+and every accepted event is processed to its last record. STATUS.idle is 1
+when enable is low and no event is open or in flight. The tables and the
+beamline registers can be accessed only while STATUS.idle is 1. An access to
+them at any other time gets SLVERR and has no effect, so tables and beamline
+never change under an event.
+
+Shared-resource schedule
+------------------------
+
+A free-running frame counter counts slots 0 to 3. It is cleared by the clk
+domain's reset. The single-port memories each serve one access per cycle, and
+the slots give each user a fixed cycle.
+
+========================  ======================================================
+Slot s (s < LANES)        Use
+========================  ======================================================
+s                         pass-one lane s reads the phi and weight tables for
+                          its new track and writes the event buffer of the
+                          filling event
+s                         refit lane s reads the event buffer of the draining
+                          event
+s + 1 (mod 4)             refit lane s reads the vertex memory and the gain
+                          table, one cycle after its event-buffer read
+========================  ======================================================
+
+The sum banks are two-port. A contribution of lane s is issued to the read
+port at a fixed latency after slot s, and its write follows its read by a
+fixed latency, so the read port is used in at most LANES slots of each frame.
+The solver reads in slot 3 when no contribution uses that slot, which is
+every frame at LANES of 2 or 3.
+
+At LANES = 4 the solver would be starved while tracks stream in. The input
+therefore holds the track words of an event (candidates still pass) until the
+solver has read all 32 slots of the previous event.
+
+The vertex memory is single-port. Refit reads of event N and solver writes of
+event N+1 never overlap, because the solver of N+1 starts only after pass two
+of N has read the vertex memory for its last track. Solver writes and
+vertex-record reads can meet: the solver's write takes the port, and the
+record read waits and is issued again in the next free cycle without moving
+on to the next record. The solver issues vertex k of event N+1 only after
+record k of event N has been read, so its write never overtakes a record that
+is still to be read, even under back-pressure.
+
+Tables are loaded over AXI4-Lite only while STATUS.idle is 1, so no slot is
+reserved for them.
+
+Interlocks
+~~~~~~~~~~
+
+- The input opens an event of parity p only when the previous event of parity
+  p has sent its last record into the output FIFO.
+- Pass one of an event has drained when its last contribution has been
+  written to the sum banks.
+- The solver of event N+1 starts when pass one of N+1 has drained and pass two
+  of N has read the vertex memory for its last track (or N has no track).
+- Pass two of event N+1 starts when the solver has written all 32 vertices of
+  N+1. Its results then follow the last record of N.
+- A refit lane starts a track, and the record reader starts a record, only
+  with a free credit of the output FIFO.
+
+Cycle budget
+~~~~~~~~~~~~
+
+=================================  ==============================  ============
+Stage (LANES = 3)                  Work                            Cycles
+=================================  ==============================  ============
+Input and pass one                 32 candidates, 256 tracks at    374
+                                   0.75 a cycle
+Solve                              32 vertices at 4 cycles each,   168
+                                   plus about 40 of latency
+Pass two and records               256 tracks at 0.75 a cycle, 32  374
+                                   records
+=================================  ==============================  ============
+
+Pass one runs in stage one, and the solve and pass two in stage two, so the
+event period is the larger stage, 542 cycles against the 600 available. At
+LANES = 2 stage two is about 4 x 32 + 40 + 512 = 680 cycles against the 700
+of the 28-crossing period that two lanes imply.
+
+Throughput figures
+~~~~~~~~~~~~~~~~~~
+
+For one event of T tracks (T > 1), pass-one throughput is (T - 1) / (t_last -
+t_first), where t_first and t_last are the cycles in which its first and last
+track words are accepted on the track input. Pass-two throughput is defined
+alike on the cycles in which its first and last track results are accepted on
+the result output. The figures ``pass1_tracks_per_cycle`` and
+``pass2_tracks_per_cycle`` are the smallest of these over the events of the
+sustained workload, in which events of 32 candidates and 256 tracks arrive back
+to back with trk_valid and res_ready held high. The bar is LANES / 4 for each.
+
+Word formats
+------------
+
+Bit 95 is the most significant bit of a track-stream word, and bit 63 of a
+result word. All fields are two's complement unless marked unsigned.
+
+Track stream (trk_data)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==================  =======================================================
+Bits       Track word          Candidate word
+=========  ==================  =======================================================
+95         kind = 0            kind = 1
+94         last                last
+93         first               first
+92:88      vertex index        slot index
+87:70      curvature (18)      seed z (87:72, 16), then reserved
+69:52      phi0 (18)           reserved
+51:36      cot theta (16)      reserved
+35:20      z0 (16)             reserved
+19:4       d0 (16)             reserved
+3:0        reserved            reserved
+=========  ==================  =======================================================
+
+Reserved bits are ignored.
+
+Result stream (res_data)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===================  ====================================
+Bits       Track result         Vertex record
+=========  ===================  ====================================
+63         kind = 0             kind = 1
+62         last = 0             last (1 on slot 31)
+61:57      vertex index         slot index
+56:39      curvature (18)       x (56:41, 16)
+38:21      phi (18)             y (40:25, 16)
+20:5       cot theta (16)       z (24:9, 16)
+4:0        flags                8:2 zero, 1 solve failed, 0 no candidate
+=========  ===================  ====================================
+
+Track flags: bit 0 ``uncorrected`` (the vertex has no candidate, or its solve
+failed), bit 1 ``saturated`` (one of the three corrected values was clamped),
+bits 4:2 zero.
+
+Internal words
+~~~~~~~~~~~~~~
+
+=====================  ====  =============================================================
+Word                   Bits  Layout (from bit 0)
+=====================  ====  =============================================================
+event buffer record    128   track word 95:0, sin 111:96, cos 127:112
+sum word               256   entry k in bits 28k+27:28k, k = 0..8, bits 255:252 zero
+vertex memory word     46    offset x 14:0, offset y 29:15, offset z 44:30, failed 45
+=====================  ====  =============================================================
+
+The nine entries of the sum word, in order k = 0..8, are M00, M01, M02, M11,
+M12, M22, b0, b1 and b2. Sum word bits 63:0 are held in sum bank 0, bits
+127:64 in bank 1, and so on. Word address = parity * 32 + slot.
+
+Units and table entries
+-----------------------
+
+Positions (d0, z0, seed z, beamline x and y, vertex offsets and record
+positions) share one unit, the position LSB of 10 um. phi0 is scaled so that
+2^17 is pi. sin and cos are Q1.14, cot theta is Q3.12, weights are unsigned
+16-bit, and gains are Q3.12 per position LSB.
+
+Each table holds 256 entries of 64 bits.
+
+============  ==============  ==========================================================
+Table         Index           Entry (from bit 0)
+============  ==============  ==========================================================
+phi           phi0[17:10]     sin 15:0, cos 31:16, dsin 47:32, dcos 63:48 (all signed)
+weight        curvature[17:10]  w_t 15:0, w_l 31:16 (unsigned), 63:32 reserved
+gain          curvature[17:10]  g_curv 15:0, g_phi 31:16, g_cot 47:32 (signed), 63:48 reserved
+============  ==============  ==========================================================
+
+The index takes the field's top eight bits as they stand (so negative values
+use the upper half of the table). The phi entry gives sin and cos at the
+start of its bin and their change across the bin.
+
+Arithmetic
+----------
+
+All arithmetic is two's-complement fixed point and exact, and the reference
+model computes the same bits. Products round half up, sums keep guard bits
+without rounding, and every stage but the running sums saturates. We write:
+
+- ``sat(x, n)``: x clamped to the range of an n-bit signed number.
+- ``rnd(x, k)``: floor((x + 2^(k-1)) / 2^k) for k >= 1 (round half up), x
+  for k = 0.
+- ``mul(a, b, k, n)`` = sat(rnd(a * b, k), n).
+
+Each line below is computed on exact integers from the values above it. A
+sum written without sat is exact.
+
+Pass one
+~~~~~~~~
+
+Inputs: the track's curvature, phi0, cot theta ``t``, z0, d0 and vertex
+index j; seed z ``zs`` of slot j of the event's seed bank; beamline ``xb``
+and ``yb`` (BEAM_X, BEAM_Y); the phi entry at phi0[17:10] and the weight
+entry at curvature[17:10]. ``f`` = phi0[9:0], unsigned.
+
+::
+
+    s    = sat(sin  + rnd(dsin * f, 10), 16)
+    c    = sat(cos  + rnd(dcos * f, 10), 16)
+    u    = mul(t, c, 12, 20)
+    v    = mul(t, s, 12, 20)
+    xs   = mul(xb, s, 14, 18)
+    xc   = mul(xb, c, 14, 18)
+    ys   = mul(yb, s, 14, 18)
+    yc   = mul(yb, c, 14, 18)
+    rt   = sat(d0 + xs - yc, 18)
+    rl   = sat(z0 - zs + mul(t, xc + ys, 12, 20), 18)
+    ws   = mul(w_t, s, 14, 18)
+    wc   = mul(w_t, c, 14, 18)
+    wu   = mul(w_l, u, 14, 22)
+    wv   = mul(w_l, v, 14, 22)
+    M00  = sat(rnd(ws * s, 12) + rnd(wu * u, 12), 20)
+    M01  = sat(rnd(wu * v, 12) - rnd(ws * c, 12), 20)
+    M02  = sat(-4 * wu, 20)
+    M11  = sat(rnd(wc * c, 12) + rnd(wv * v, 12), 20)
+    M12  = sat(-4 * wv, 20)
+    M22  = sat(4 * w_l, 20)
+    b0   = sat(-rnd(ws * rt, 4) - rnd(wu * rl, 4), 20)
+    b1   = sat(rnd(wc * rt, 4) - rnd(wv * rl, 4), 20)
+    b2   = sat(rnd(w_l * rl, 4), 20)
+
+This is the linearization of the track about the seed (xb, yb, zs): the
+transverse residual rt has the gradient (-s, c, 0) in the vertex position,
+and the longitudinal residual rl has (-t c, -t s, 1). M holds the weighted
+products of the gradients scaled by 4, and b the weighted residuals scaled by
+1/16, so the vertex offset is 64 M^-1 b.
+
+Each entry is sign-extended to 28 bits and added to its running sum. The
+running sums wrap (they are not saturated). They cannot overflow, because 256
+entries of at most 2^19 in magnitude stay inside 28 bits.
+
+Reciprocal
+~~~~~~~~~~
+
+The solver has one reciprocal unit. For a pivot d with 256 <= d < 2^27:
+
+::
+
+    k    = floor(log2(d))                       (8 <= k <= 26)
+    m    = d * 2^(26 - k)                       (27 bits, bit 26 set)
+    i    = m[25:19]
+    r0   = floor(2^24 / (257 + 2 i))            (seed table, 128 x 16 bits)
+    p    = rnd(m[26:11] * r0, 15)
+    e    = 2^17 - p
+    r1   = min(rnd(r0 * e, 16), 2^17 - 1)
+
+The result (r1, k) stands for 1 / d = r1 * 2^-(16 + k). Dividing by d at a
+result scale of 2^q is written ``div(x, d, q, n)`` = sat(rnd(x * r1, 16 + k
+- q), n).
+
+The pivot threshold is 256. A pivot below it (negative and zero included)
+makes the solve fail, and no reciprocal is taken of it.
+
+Solve
+~~~~~
+
+For slot j, from the running sums:
+
+::
+
+    D0   = M00                                   fail if D0 < 256
+    L10  = div(M01, D0, 14, 20)
+    L20  = div(M02, D0, 14, 20)
+    D1   = sat(M11 - rnd(L10 * M01, 14), 28)     fail if D1 < 256
+    N21  = sat(M12 - rnd(L20 * M01, 14), 28)
+    L21  = div(N21, D1, 14, 20)
+    D2   = sat(M22 - rnd(L20 * M02, 14) - rnd(L21 * N21, 14), 28)
+                                                 fail if D2 < 256
+    y0   = b0
+    y1   = sat(b1 - rnd(L10 * y0, 14), 28)
+    y2   = sat(b2 - rnd(L20 * y0, 14) - rnd(L21 * y1, 14), 28)
+    z0   = div(y0, D0, 10, 24)
+    z1   = div(y1, D1, 10, 24)
+    z2   = div(y2, D2, 10, 24)
+    x2   = z2
+    x1   = sat(z1 - rnd(L21 * x2, 14), 24)
+    x0   = sat(z0 - rnd(L10 * x1, 14) - rnd(L20 * x2, 14), 24)
+    dx   = sat(rnd(x0, 4), 15)
+    dy   = sat(rnd(x1, 4), 15)
+    dz   = sat(rnd(x2, 4), 15)
+
+The L values are Q5.14, and z and x are in position LSBs with four fraction
+bits. The vertex memory word of slot j holds (dx, dy, dz, failed = 0). When
+the solve fails, it holds (0, 0, 0, failed = 1). A slot with no contribution
+has D0 = 0 and fails. The solve uses exactly 16 products and three
+reciprocals of two products each.
+
+Pass two
+~~~~~~~~
+
+Inputs: the event buffer record (track word, s, c); the vertex memory word of
+its vertex index j; ``zs`` of slot j; the candidate-mask bit of slot j;
+beamline; the gain entry at curvature[17:10].
+
+If the mask bit is clear or the word's failed bit is set, the result carries
+curvature, phi0 and cot theta unchanged and flags = 1 (uncorrected).
+Otherwise:
+
+::
+
+    vx   = xb + dx                               (17 bits)
+    vy   = yb + dy
+    vz   = zs + dz
+    rt2  = sat(d0 + mul(vx, s, 14, 19) - mul(vy, c, 14, 19), 18)
+    rl2  = sat(z0 - vz + mul(t, mul(vx, c, 14, 19) + mul(vy, s, 14, 19), 12, 21), 18)
+    curv = sat(curvature + rnd(g_curv * rt2, 12), 18)
+    phi  = sat(phi0 + rnd(g_phi * rt2, 12), 18)
+    cot  = sat(t + rnd(g_cot * rl2, 12), 16)
+
+Flag ``saturated`` is set when any of curv, phi and cot was clamped in its
+last line. rt2 and rl2 are the residuals at the solved vertex, and the gains
+are those of the constrained fit for the track's curvature bin.
+
+Vertex records
+~~~~~~~~~~~~~~
+
+Record j carries x = sat(xb + dx, 16), y = sat(yb + dy, 16), z = sat(zs +
+dz, 16) and status {failed, 0}. For a slot whose mask bit is clear it carries
+x = y = z = 0 and status {failed, 1}; such a slot has no contribution, so its
+solve fails.
+
+Micro-architecture
+------------------
+
+Units
+~~~~~
+
+==================  ==========================================================  =========
+Module              Function                                                    Cells
+                                                                                (estimate)
+==================  ==========================================================  =========
+``vrf``             top, frame counter, event control and interlocks            600
+``vrf_input``       skid buffer, word decode, framing, seed banks, masks        2,500
+``vrf_lane``        pass-one linearization (one a lane)                         7,000
+``vrf_accum``       read-modify-write pipeline, forwarding, slot-valid vector   4,000
+``vrf_solver``      LDL-transpose solve, vertices in flight                     10,000
+``vrf_recip``       shared reciprocal                                           2,000
+``vrf_refit``       pass-two correction (one a lane)                            4,000
+``vrf_output``      record reader, output FIFO and credits                      1,500
+``vrf_axi``         AXI4-Lite slave (aclk)                                      700
+``vrf_regs``        registers, counters, table access (clk)                     800
+wrappers            ``vrf_sram_*``, ``vrf_regfile_64x64``, ``vrf_clock_gate``,
+                    ``vrf_sync``
+==================  ==========================================================  =========
+
+The total is about 55,000 cells at three lanes, 44,000 at two and 66,000 at
+four. LANES is set after the first synthesis to the value whose count is
+nearest 50,000.
+
+Lanes
+~~~~~
+
+The input unit gives a track to lane s in slot s. The lane sends the table
+addresses in that slot, takes the table words one cycle later and computes
+the contribution in a fixed-latency pipeline, the same for every lane. Lane
+s therefore issues to the accumulator in a fixed slot, and the lanes never
+meet there. The lane writes the event buffer record in its slot, at the
+track's index within the event.
+
+Accumulator
+~~~~~~~~~~~
+
+A contribution is added to its slot's running sums by a read-modify-write
+pipeline over the four sum banks. The read is issued, the word arrives a cycle
+later, the sum is formed in the loop register and is written back four cycles
+after the read was issued. A contribution one behind the previous one to the
+same word takes the loop register, so the path from the loop register through
+a 2:1 select and a 28-bit adder back to the loop register closes in one
+cycle. Contributions two, three and four behind take the newest matching sum
+from the write pipeline or a just-written register, selected in front of the
+operand register and compared on the full 6-bit address. A read in the cycle
+of a write to the same word returns the old word, and the forwarding covers
+it.
+
+A 64-bit slot-valid vector in flops marks which words hold a sum of the
+current event. Reset clears it, and the solver's read clears the slot's bit.
+The first contribution to a slot adds to zero instead of the bank word, so the
+banks need no clearing after power-up or reset, and a reset in mid-event
+leaves nothing behind. The solver's read of a slot whose bit is clear returns
+zero.
+
+Solver
+~~~~~~
+
+The solver takes one vertex every four cycles (a frame) and runs it through
+a pipeline of frames, with several vertices in flight, since the three
+reciprocals of one vertex depend on each other. The reciprocal unit is
+pipelined and serves the three pivots of three different vertices in three
+different cycles of each frame. The solver reads the sum banks in slot 3.
+
+Output
+~~~~~~
+
+The output FIFO holds 16 words, more than the results in flight in the refit
+pipeline and the record reader. A refit lane starts a track only with a
+credit, and so does the record reader, so a long stall on res_ready stops the
+lanes at their next slot with nothing lost.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. Both come from one source,
+and the rising edges of aclk coincide with every second edge of clk. Each has
+its own port and its own tree. Paths between them are timed as synchronous
+single-cycle paths of 1 ns, with no exception. The skew between the two clock
+pins must stay within 20 ps (Luckau-VRF integration notes), and the
+constraints add it to the uncertainty of paths between the two clocks.
+
+The AXI4-Lite slave runs on aclk, and the registers and tables on clk.
+An accepted AXI transfer crosses to clk as a toggle request with its address
+and data held until the acknowledge toggle returns with the response.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the clk domain and ``aresetn`` the aclk domain. Each is
+asserted asynchronously at its pin and released through two flops in its own
+domain. Every other flop resets synchronously. Each domain sees the other's
+synchronized reset through a flop of its own.
+
+======================  ===============================================================
+Reset                   Effect
+======================  ===============================================================
+rst_n alone             Every clk-domain flop returns to its reset value: the input
+                        is between events, lanes, sums (slot-valid vector), solver,
+                        output FIFO and interlocks are emptied, registers and
+                        counters are cleared, event parity returns to 0. The
+                        memories keep their contents, which are never read as
+                        valid afterwards. trk_ready and res_valid are low. An AXI
+                        transfer already accepted completes with SLVERR and has no
+                        effect, and the slave accepts no new transfer until the
+                        reset has ended.
+aresetn alone           The AXI slave returns to idle with all valid and ready
+                        outputs low. A transfer whose request has already reached
+                        the clk domain takes effect there, and its response is
+                        dropped. No transfer is lost or replayed after the reset.
+both                    Both effects.
+======================  ===============================================================
+
+While either domain is in reset, both flops of each toggle handshake are
+realigned (the acknowledge takes the request's value), so a reset of one
+domain alone neither loses nor replays a transfer.
+
+The minimum length of rst_n is 16 clk cycles and of aresetn 8 aclk cycles,
+each counted with the other clock running. This covers the two synchronizer
+flops, the extra cycle of each clock gate (every gate's enable includes its
+domain's reset), the pipelines that reset synchronously, and the two cycles
+in which the other domain learns of the reset and realigns its handshake
+flops. A transfer on either port is accepted in the first cycle after the
+reset has ended.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates (ICG cells behind ``vrf_clock_gate``, test enable on scan_en)
+cover each lane, each refit lane, the solver, the accumulator pipeline and the
+register bank. Every gate's enable includes its domain's synchronized reset,
+so the synchronous reset reaches the flops behind it. The memories' clocks
+are not gated, because their abstract charges every clock edge alike.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+The modes are ``func`` and ``shift``. In shift, clk and aclk are both driven
+at 100 MHz and scan_en is high. Full scan uses 16 chains. The aclk flops form
+chain 15 alone, so no chain crosses a clock. Scan flops are swapped in after
+the floorplan and stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage. The memories' chip enables are
+forced low while scan_en is high.
+
+Memories
+--------
+
+All ten are the ASAP7 platform's abstract macros behind wrappers. Their
+Liberty is a single typical view (218 ps clock to output, 50 ps setup and
+hold), derated by 10% at sign-off. Their pins lie on the left edge on M4 and
+they block M1 to M4.
+
+=================  ==================  =====  ============  ==========================
+Memory             Macro               Count  Size (um)     Use
+=================  ==================  =====  ============  ==========================
+phi table          fakeram_256x64      1      16.72 x 42.0  sin, cos by phi0 bin
+weight table       fakeram_256x64      1      16.72 x 42.0  weights by curvature bin
+gain table         fakeram_256x64      1      16.72 x 42.0  gains by curvature bin
+event buffers      fakeram_256x128     2      16.72 x 84.0  track, sin and cos
+sum banks          fakeregfile_64x64   4      8.36 x 28.0   64 bits of the sum word each
+vertex memory      fakeram_32x46       1      6.08 x 11.2   offsets of each slot
+=================  ==================  =====  ============  ==========================
+
+The platform ships no model with the right ports for fakeregfile_64x64, and
+its fakeram models OR a write into the old word, so the project has its own
+models for all four. A read in the cycle of a write to the same word of a
+sum bank returns the old word.
+
+The abstracts charge 1.345 pJ on each clock edge of every memory clock pin,
+2.69 mW a pin at 1 GHz and 37.7 mW for the 14 pins. The drop analysis adds
+the specified 22.5 mW (3 mW for each 256-word memory, 1.5 mW for each smaller
+one), and the grid is sized for both.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The core area is the standard-cell area after
+scan replacement plus the macro area (5,920 um2), divided by the starting
+utilization of 0.54. The outline is recomputed at the first synthesis and is
+fixed at RTL freeze. The data flow runs west to east, so the regions are
+columns in that order.
+
+==============  ==========================================================================
+Region          Contents
+==============  ==========================================================================
+west edge       phi table at the northwest and weight table at the southwest, pins facing
+                east; track pins and the input skid stage between them
+west centre     word decode, seed banks and masks next to the pins, then the pass-one lanes
+                in horizontal bands
+centre          sum banks in two columns of two with pins facing a central channel that
+                holds the adders and forwarding; solver and reciprocal beside the banks;
+                AXI and registers at the south edge
+east centre     event buffer 0 with pins west, event buffer 1 back to back with it and pins
+                east, a channel, then the gain table above the vertex memory with pins east
+east            refit lanes, output FIFO and result pins, below the keep-out
+==============  ==========================================================================
+
+The chip's process and thermal monitor takes a 20 x 20 um keep-out at the
+northeast corner of the die: a hard placement blockage, routing blockages on
+M1 to M7 and no grid below M8. Signals route on M1 to M7. M8 and M9 carry
+power and are the block's supply pins. The grid has M1 and M2 rails and M5
+straps that also reach the macros' M4 pins, denser over the sum-bank
+cluster. The chip's bumps are modelled as source points on the M9 straps at a
+40 um pitch for each rail, and the static drop limit is 3% for each rail.
+
+Timing budgets
+--------------
+
+==========================  ======================================================
+Item                        Value
+==========================  ======================================================
+clk period, uncertainty     1.0 ns, 30 ps setup and 8 ps hold
+aclk period                 2.0 ns
+shift period                10 ns on both clocks
+clk to aclk pin skew        20 ps, added to the uncertainty between the clocks
+OCV                         5% early and late on cells and nets, 10% on memories
+track input, trk_ready      0.4 ns outside the block
+result output, res_ready    0.5 ns outside the block
+AXI4-Lite                   1.0 ns outside the block, of 2.0 ns
+shift ports                 2.0 ns outside the block
+driver, load                BUFx4_ASAP7_75t_L, 10 fF
+corners                     setup at SS, hold at SS and FF, power at TT
+==========================  ======================================================
+
+The accumulator loop (loop register, 2:1 select, 28-bit adder, loop register)
+is about 300 ps of logic, and it closes only if the banks, the forwarding
+muxes and the lane feeds stay in one region. SLVT cells are kept to 25% of
+all cells, and LVT is unrestricted.
