@@ -1,0 +1,370 @@
+# VIEWS
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach memory {fakeram_256x64 fakeram_256x128 fakeregfile_64x64 fakeram_32x46} {
+  read_lef $platform/$memory.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report {ok text} {
+  if {$ok} {
+    puts "PASS: $text"
+  } else {
+    puts "FAIL: $text"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  format %.3f [expr {$value / double($::dbu)}]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+# OUTLINE
+set die_width [$die dx]
+set die_height [$die dy]
+report [expr {$die_width == 2 * $die_height}] "outline [um $die_width] x [um $die_height] um is 2:1"
+
+# UTILIZATION AT PLACEMENT START
+# Standard cells and macros over the core. Taps come after the core is sized and are shown apart.
+if {$::env(CHECK_PART) eq "start"} {
+  set cell_area 0.0
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  report [expr {abs($utilization - 54.0) <= 0.5}] [format \
+    "utilization at placement start %.2f%% is 54 +- 0.5%% (with taps %.2f%%)" \
+    $utilization [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]
+  puts "CHECK DONE"
+  exit
+}
+
+# KEEP-OUT
+# 20 x 20 um at the die's northeast corner: a hard placement blockage, an obstruction on each of M1 to M7,
+# no cell and no grid shape below M8.
+set keep_x0 [expr {[$die xMax] - 20 * $dbu}]
+set keep_y0 [expr {[$die yMax] - 20 * $dbu}]
+set keep_x1 [$die xMax]
+set keep_y1 [$die yMax]
+proc covers_keepout {box} {
+  expr {[$box xMin] <= $::keep_x0 && [$box yMin] <= $::keep_y0 && [$box xMax] >= $::keep_x1 && [$box yMax] >= $::keep_y1}
+}
+
+set blocked 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [covers_keepout [$blockage getBBox]]} {
+    set blocked 1
+  }
+}
+report $blocked "keep-out has a hard placement blockage"
+
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  set found 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [covers_keepout $box]} {
+      set found 1
+    }
+  }
+  report $found "keep-out has a routing blockage on $layer"
+}
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+    lappend intruders [$inst getName]
+  }
+}
+report [expr {[llength $intruders] == 0}] "keep-out holds no cell ([llength $intruders] found: [lrange $intruders 0 4])"
+
+set grid_shapes 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getBottomLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      if {[$layer getRoutingLevel] < 8 && [overlaps $box $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
+        incr grid_shapes
+      }
+    }
+  }
+}
+report [expr {$grid_shapes == 0}] "keep-out has no grid shape below M8 ($grid_shapes found)"
+
+# PINS
+# Side by interface; east and west pins on horizontal layers, south pins on vertical ones, signals on M7
+# or below and supply pins on M8 and M9.
+proc side_of {box} {
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set pin_faults {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend pin_faults "$name has no pin"
+    continue
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin $pins {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ni {M8 M9}} {
+          lappend pin_faults "$name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set side [side_of $box]
+  switch -glob -- $name {
+    trk_* { set wanted west }
+    res_* { set wanted east }
+    default { set wanted south }
+  }
+  if {$side ne $wanted} {
+    lappend pin_faults "$name on the $side edge, not $wanted"
+  }
+  if {$wanted eq "east" && [$box yMax] > $keep_y0} {
+    lappend pin_faults "$name beside the keep-out"
+  }
+  if {$name in {clk rst_n aclk aresetn} && abs(([$box xMin] + [$box xMax]) / 2 - [$die xMax] / 2) > 5 * $dbu} {
+    lappend pin_faults "$name is more than 5 um from the centre of the south edge"
+  }
+  set direction [expr {$side in {east west} ? "HORIZONTAL" : "VERTICAL"}]
+  if {[$layer getDirection] ne $direction || [$layer getRoutingLevel] > 7} {
+    lappend pin_faults "$name on [$layer getName]"
+  }
+}
+report [expr {[llength $pin_faults] == 0}] "every pin on its side and layer ([llength $pin_faults] faults: [lrange $pin_faults 0 4])"
+
+# MACROS
+# R0 or MY, inside the core, origin on the site and row grid, M4 pins on track, no overlap.
+set site_width 54
+set row_height 270
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set macros {}
+set macro_faults {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend macro_faults "$name in [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend macro_faults "$name outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+    lappend macro_faults "$name off the placement grid at ([um [$box xMin]], [um [$box yMin]])"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {SIGNAL CLOCK}} continue
+    set pin_box [$iterm getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch} {
+      lappend macro_faults "$name pin [[$iterm getMTerm] getName] off the M4 tracks"
+      break
+    }
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] < [$second getName]} {
+      set box [$second getBBox]
+      if {[overlaps [$first getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend macro_faults "[$first getName] overlaps [$second getName]"
+      }
+    }
+  }
+}
+report [expr {[llength $macros] == 10 && [llength $macro_faults] == 0}] \
+  "[llength $macros] macros, placed legally ([llength $macro_faults] faults: [lrange $macro_faults 0 4])"
+
+# SCAN CHAINS
+# Each chain is followed from scan_in[i] through buffers and inverters, flop by flop, to scan_out[i].
+proc buffering {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc next_stage {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[buffering $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[buffering $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc feeds_one_flop {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set step 0} {$step < 2 && $net ne "NULL"} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength [$net getBTerms]] || [llength $loads] != 1} {
+      return 0
+    }
+    set load [lindex $loads 0]
+    set master [[[$load getInst] getMaster] getName]
+    if {[regexp {^(DFF|SDFH)} $master]} {
+      return [expr {[[$load getMTerm] getName] eq "D"}]
+    }
+    if {![buffering [$load getInst]]} {
+      return 0
+    }
+    set net [[[$load getInst] findITerm Y] getNet]
+  }
+  return 0
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set stitched 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set faults {}
+  set clocks {}
+  set length 0
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last ""
+  while {1} {
+    set stages [next_stage $net]
+    if {[llength $stages] != 1} {
+      lappend faults "[llength $stages] next stages after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+      break
+    }
+    set stage [lindex $stages 0]
+    if {[$stage getName] eq "scan_out\[$chain\]"} break
+    if {[string match scan_out* [$stage getName]]} {
+      lappend faults "ends on [$stage getName]"
+      break
+    }
+    set last [$stage getInst]
+    incr length
+    dict set clocks [clock_port [[$last findITerm CLK] getNet]] 1
+    set net [[$last findITerm QN] getNet]
+    if {$length > $scan_flops} {
+      lappend faults "loops"
+      break
+    }
+  }
+  set wanted [expr {$chain == 15 ? "aclk" : "clk"}]
+  if {$length == 0} {
+    lappend faults "holds no flop"
+  } elseif {[dict keys $clocks] ne $wanted} {
+    lappend faults "clocked by [dict keys $clocks], not $wanted alone"
+  } elseif {[feeds_one_flop $last]} {
+    lappend faults "ends on [$last getName], which may be a synchronizer's first stage"
+  }
+  incr stitched $length
+  report [expr {[llength $faults] == 0}] "scan chain $chain, $length $wanted flops [join $faults {, }]"
+}
+report [expr {$stitched == $scan_flops && $scan_flops > 0}] "chains hold all $scan_flops scan flops ($stitched stitched)"
+
+set enable_faults 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [clock_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    incr enable_faults
+  }
+}
+report [expr {$scan_flops > 0 && $enable_faults == 0}] "every scan flop's SE is driven from scan_en ($enable_faults are not)"
+
+# ROUTING LAYERS
+# The flow's settings route signals on M1 (pin access) and M2 to M7.
+set settings [open $::env(CHECK_SETTINGS)]
+set text [read $settings]
+close $settings
+set lowest [expr {[regexp -line {^\s*export\s+MIN_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> value] ? $value : "unset"}]
+set highest [expr {[regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> value] ? $value : "unset"}]
+report [expr {$lowest in {M1 M2} && $highest eq "M7"}] "signal routing layers $lowest to $highest"
+
+puts "CHECK DONE"
+exit [expr {$failures > 0}]

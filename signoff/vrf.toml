@@ -1,0 +1,80 @@
+include = "signoff/vrf.limits.toml"
+design = "design.json"
+
+# aclk is divided from the source of clk, and its edges fall on every second edge of clk.
+related_clocks = [["clk", "aclk"]]
+
+# FILES
+# The router's database is handed over as DEF, which every tool reads.
+[files]
+synth = "build/flow/synth/vrf.v"
+def = "build/flow/final.def"
+gds = "build/flow/orfs/results/asap7/vrf/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MEMORIES
+# Models of our own: the kit's fakeram models OR a write into the old word, and its fakeregfile model has
+# other ports than the LEF. The model files are the testbench owner's; this list names them.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["models/fakeram_32x46.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asserted asynchronously at its pin and released through the two-flop synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+reason = "asserted asynchronously at its pin and released through the two-flop synchronizer of the aclk domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "held by the chip in functional operation, and scan_en deselects the scan data pins that it reaches"
+
+# POWER
+# The chip's bumps, 40 um apart for each rail, as points on the M9 straps. The straps stand 20 um apart
+# from 7.16 um (VSS) and 17.16 um (VDD), whatever the outline, and the points fit an outline of 230 x 125 um
+# or more. They are to be checked again when the outline is fixed at RTL freeze.
+[power]
+sources.VDD = [
+  ["M9", 17.16, 20.0], ["M9", 57.16, 20.0], ["M9", 97.16, 20.0], ["M9", 137.16, 20.0], ["M9", 177.16, 20.0], ["M9", 217.16, 20.0],
+  ["M9", 17.16, 60.0], ["M9", 57.16, 60.0], ["M9", 97.16, 60.0], ["M9", 137.16, 60.0], ["M9", 177.16, 60.0], ["M9", 217.16, 60.0],
+  ["M9", 17.16, 100.0], ["M9", 57.16, 100.0], ["M9", 97.16, 100.0], ["M9", 137.16, 100.0], ["M9", 177.16, 100.0], ["M9", 217.16, 100.0],
+]
+sources.VSS = [
+  ["M9", 27.16, 40.0], ["M9", 67.16, 40.0], ["M9", 107.16, 40.0], ["M9", 147.16, 40.0], ["M9", 187.16, 40.0], ["M9", 227.16, 40.0],
+  ["M9", 27.16, 80.0], ["M9", 67.16, 80.0], ["M9", 107.16, 80.0], ["M9", 147.16, 80.0], ["M9", 187.16, 80.0], ["M9", 227.16, 80.0],
+  ["M9", 27.16, 120.0], ["M9", 67.16, 120.0], ["M9", 107.16, 120.0], ["M9", 147.16, 120.0], ["M9", 187.16, 120.0], ["M9", 227.16, 120.0],
+]
