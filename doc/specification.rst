@@ -88,11 +88,12 @@ s + 1 (mod 4)             refit lane s reads the vertex memory and the gain
                           table, one cycle after its event-buffer read
 ========================  ======================================================
 
-The sum banks are two-port. A contribution of lane s is issued to the read
-port at a fixed latency after slot s, and its write follows its read by a
-fixed latency, so the read port is used in at most LANES slots of each frame.
-The solver reads in slot 3 when no contribution uses that slot, which is
-every frame at LANES of 2 or 3.
+The sum banks are two-port. A contribution of lane s reaches the read port
+in slot s + 1 (mod 4), a fixed multiple of four cycles after its table
+words, and its write follows its read by a fixed latency, so the read port
+is used in at most LANES slots of each frame. The solver reads in slot 0
+when no contribution uses that slot, which is every frame at LANES of 2 or
+3.
 
 At LANES = 4 the solver would be starved while tracks stream in. The input
 therefore holds the track words of an event (candidates still pass) until the
@@ -453,7 +454,7 @@ The solver takes one vertex every four cycles (a frame) and runs it through
 a pipeline of frames, with several vertices in flight, since the three
 reciprocals of one vertex depend on each other. The reciprocal unit is
 pipelined and serves the three pivots of three different vertices in three
-different cycles of each frame. The solver reads the sum banks in slot 3.
+different cycles of each frame. The solver reads the sum banks in slot 0.
 
 Output
 ~~~~~~
