@@ -11,3 +11,6 @@ layout_flow = $(if $(LAYOUT_EXE),,$(error laypnr is not installed))$(MAKE) --no-
 # EQUIVALENCE
 # $(call prove_equal,JOB)
 prove_equal = eqcheck --config $(1)
+
+# $(call prove_rtl,NETLIST,OUT_DIR,RTL_FILES)
+prove_rtl = tools/equiv.sh $(1) $(2) $(3)
