@@ -1,0 +1,149 @@
+# CLOCK-PATH SLEW LIMITS
+# OpenSTA has no command that lists the limits an SDC set on clock paths, so they are caught here as
+# set_max_transition passes them on.
+set slew_limits [dict create]
+rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_kept
+proc ::sta::set_slew_limit_clk {clock transitions path_type min_max slew} {
+  if {$path_type eq "clk" && $min_max eq "max"} {
+    foreach edge [dict get {rise {rise} fall {fall} rise_fall {rise fall}} $transitions] {
+      dict set ::slew_limits [sta::get_name $clock] $edge [sta::time_sta_ui $slew]
+    }
+  }
+  ::sta::set_slew_limit_clk_kept $clock $transitions $path_type $min_max $slew
+}
+
+set propagate_clocks 1
+source [file join [file dirname [info script]] layout_timing.tcl]
+
+set mode $::env(CHECK_MODE)
+
+# Every pin that the clock reaches, from its source through buffers, gates and muxes to the clock pins
+# of registers and memories, with the load count of each driver's net.
+proc clock_network {clock} {
+  set found [dict create]
+  set drivers [get_property $clock sources]
+  while {[llength $drivers]} {
+    set next {}
+    foreach driver $drivers {
+      set loads 0
+      set connected [$driver connected_pin_iterator]
+      while {[$connected has_next]} {
+        set pin [$connected next]
+        if {$pin eq $driver || [$pin is_hierarchical]} continue
+        incr loads
+        if {[dict exists $found $pin] || ![sta::is_clock $pin]} continue
+        dict set found $pin 0
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} continue
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          if {[sta::is_clock $output] && ![dict exists $found $output]} {
+            lappend next $output
+          }
+        }
+      }
+      $connected finish
+      dict set found $driver $loads
+    }
+    set drivers $next
+  }
+  return $found
+}
+
+# INSERTION DELAY AND SKEW
+# The port budgets count from the mean arrival, and a register on a port path may sit 30 ps either side
+# of it, so the sinks of one clock are kept within 60 ps of each other.
+set skew_limit 60.0
+say [format "%-6s %-6s %-6s %6s %9s %9s %9s %9s" clock mode corner sinks "min ps" "mean ps" "max ps" "skew ps"]
+set rows {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_virtual]} continue
+  set name [get_name $clock]
+  set latencies {}
+  set unreached {}
+  foreach edge {rise fall} {
+    foreach pin [all_registers -${edge}_clock $name -edge_triggered -clock_pins] {
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      if {![string is double -strict $early] || ![string is double -strict $late]
+          || abs($early) > 1e20 || abs($late) > 1e20} {
+        lappend unreached [get_full_name $pin]
+        continue
+      }
+      # The SDC derates early and late by the same 5%, so the midpoint is the tree's own delay.
+      lappend latencies [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+  }
+  if {[llength $unreached]} {
+    judge 0 [format "%d registers of %s get no active edge of it in %s at %s, such as %s" \
+      [llength $unreached] $name $mode $corner [join [lrange $unreached 0 2] ", "]]
+  }
+  if {![llength $latencies]} {
+    judge 0 "$name reaches no register in $mode at $corner"
+    continue
+  }
+  set latencies [lsort -real -index 0 $latencies]
+  lassign [lindex $latencies 0] earliest earliest_pin
+  lassign [lindex $latencies end] latest latest_pin
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies { lindex $entry 0 }]] / [llength $latencies]}]
+  set skew [expr {$latest - $earliest}]
+  say [format "%-6s %-6s %-6s %6d %9.1f %9.1f %9.1f %9.1f" $name $mode $corner [llength $latencies] \
+    $earliest $mean $latest $skew]
+  lappend rows [list $name $skew $earliest_pin $latest_pin]
+}
+
+foreach row $rows {
+  lassign $row name skew earliest_pin latest_pin
+  judge [expr {$skew <= $skew_limit}] [format "%s skew %.1f ps in %s at %s, limit %.0f ps (earliest %s, latest %s)" \
+    $name $skew $mode $corner $skew_limit $earliest_pin $latest_pin]
+}
+
+# WIDEST CLOCK NET
+set widest 0
+foreach clock [all_clocks] {
+  dict for {pin loads} [clock_network $clock] {
+    if {$loads > $widest} {
+      set widest $loads
+      set widest_driver [get_full_name $pin]
+    }
+  }
+}
+if {$widest} {
+  say "widest clock net: driven by $widest_driver, $widest loads"
+}
+
+# CLOCK-PATH SLEW
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![dict exists $slew_limits $name]} {
+    say "clock-path slew of $name: mode $mode sets no limit, so no check is needed"
+    continue
+  }
+  set over {}
+  set unmeasured 0
+  set pins [dict keys [clock_network $clock]]
+  foreach pin $pins {
+    set worst {}
+    dict for {edge limit} [dict get $slew_limits $name] {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew] || abs($slew) > 1e20} {
+        incr unmeasured
+      } elseif {$slew > $limit && (![llength $worst] || $slew - $limit > [lindex $worst 0] - [lindex $worst 2])} {
+        set worst [list $slew $edge $limit [get_full_name $pin]]
+      }
+    }
+    if {[llength $worst]} {
+      lappend over $worst
+    }
+  }
+  set limits [join [lmap {edge limit} [dict get $slew_limits $name] { format "%s %.1f ps" $edge $limit }] ", "]
+  judge [expr {[llength $over] == 0 && $unmeasured == 0}] [format \
+    "clock-path slew of %s in %s at %s: %d of %d pins over the limit (%s), %d pin edges with no slew" \
+    $name $mode $corner [llength $over] [llength $pins] $limits $unmeasured]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+    lassign $entry slew edge limit pin
+    say [format "  %s %s slew %.1f ps, limit %.1f ps" $pin $edge $slew $limit]
+  }
+}
+
+say "CHECK DONE"
+exit [expr {$failures > 0}]
