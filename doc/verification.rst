@@ -1,0 +1,163 @@
+Luckau-VRF verification
+=======================
+
+The block ``vrf`` is verified by one self-checking testbench, ``vrf_tb``, which
+drives it through its ports alone and compares every result word with a
+bit-exact reference model. The model and the bench were written from the
+Luckau-VRF specification and the Luckau-VRF interface description, not from
+the RTL. The bench keeps the default LANES and reads it back from the ID
+register, so the same runs serve every lane count.
+
+Bench structure
+---------------
+
+The bench is made of three parts.
+
+- The reference model (package ``vrf_model_pkg``) computes pass one, the
+  reciprocal, the solve, pass two and the vertex records exactly as in the
+  section Arithmetic of the specification, on 64-bit integers with explicit
+  saturation and rounding. Its event model takes the words accepted on the
+  track stream, applies the framing rules of the section Input framing and
+  errors, and appends the result words of an event when its last word is
+  accepted. It also keeps the discard and drop counters and the sticky status
+  bits.
+- The stimulus (package ``vrf_stimulus_pkg``) makes table contents and
+  events. Physical tables hold sin and cos at the start of each phi bin with
+  their change across it, weights of about 1,300 to 4,200 that fall with
+  the curvature, and gains below 0.2 per position LSB. Physical tracks are drawn
+  from true vertices within 6 LSB of the beamline and 40 LSB of their seeds,
+  with a few LSB of noise, so that most vertices solve. Random contents put
+  four fields in ten at 0x7FFF, 0x8000, 0xFFFF or zero.
+- The bench (module ``vrf_tb``) holds the clocks, the track source, the
+  monitors, an AXI4-Lite master and the tests.
+
+The model was compared with a second, independent transcription of the
+arithmetic on 20,000 random vectors, and the two agreed on every bit.
+
+Clocks and sampling
+~~~~~~~~~~~~~~~~~~~
+
+clk has the period given by ``+period_ns``. aclk toggles on every rising edge
+of clk, in the same simulation step, so its rising edges fall on every second
+rising edge of clk. The tests drive inputs on the falling edge of clk, and
+always blocks sample outputs on rising edges. This keeps the result the same
+in simulators that resume a waiting process before or after the flops of an
+edge.
+
+Both resets are asserted a quarter period after time zero, so that flops with
+an asynchronous reset see an edge from any start state. No output is judged
+before the first reset has lasted its minimum length.
+
+Checks
+------
+
+==========================================  ==================================================================
+Check                                       Rule applied
+==========================================  ==================================================================
+Result words                                Every accepted word equals the model's next word. A word with none
+                                            expected fails.
+Result hold                                 res_valid and res_data do not change until the word is accepted.
+Track input in reset                        trk_ready and res_valid are low from the second rising clk edge at
+                                            which rst_n is low.
+AXI in reset                                awready, wready, bvalid, arready and rvalid are low from the second
+                                            aclk edge of aresetn and the third aclk edge of rst_n.
+Enable                                      trk_ready is low between events while CTRL.enable is 0, from the
+                                            fourth cycle after the closing word.
+AXI responses                               Each response is OKAY or SLVERR as the section Access errors gives
+                                            it, is held until accepted, and answers an open transfer.
+Registers                                   Reset values, read-back, unused bits, EVENTS, DROPPED, DISCARDED and
+                                            STATUS against the model when the block is quiet.
+Idle                                        STATUS.idle is 0 while an event is open or more results are
+                                            outstanding than the output FIFO holds.
+First access                                A transfer offered in the first cycle after a reset is accepted
+                                            within 8 aclk cycles.
+Unknown values                              No ready or valid output is unknown after reset (four-state
+                                            simulators only).
+Throughput                                  Both figures of the section Throughput figures are at least
+                                            LANES / 4.
+Progress                                    Every wait has its own limit, and a watchdog ends a run after
+                                            200,000 cycles.
+==========================================  ==================================================================
+
+A failure prints one line with the run, the seed, the time, the cycle and the
+expected and seen values, and ends the run. A run that passes prints
+``BENCH PASS`` as its last line.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The
+review findings are those of the Luckau-VRF design review.
+
+================  =========================================================  ================================================  ================
+Run               Drives                                                     Checks beyond the result words                    Covers
+================  =========================================================  ================================================  ================
+workload          Six back-to-back events of 32 candidates and 256           Prints both throughput figures and the window     R9, power
+                  physical tracks over all 256 bins, trk_valid and           of the events (``workload_start_ns`` and
+                  res_ready high                                             ``workload_end_ns``), fails below LANES / 4
+one_vertex        Events with every track on one vertex at the full lane     Counters and status at the end                    R3
+                  rate (slots 0 and 31 among them), tracks i and i + p on
+                  one vertex for p of 2 to 8, and the same with gaps of
+                  one to five cycles, back to back
+stalls            Six events with res_ready low for 4 to 60 cycles at        Hold of res_valid and res_data                    R4
+                  random, through tracks and records
+hold_records      Two events back to back, res_ready low for 1,000 cycles    Records of the first event after the stall        R1
+                  after the fifth record of the first, then shorter holds
+                  after records 1, 31 and 16
+reset_clk         rst_n after track 100 with track 101 offered through the   Reset values after each reset, 156 words          R2, R5, R6
+                  reset, aresetn alone in traffic, both during records,      discarded, AXI outputs and trk_ready in reset,
+                  rst_n as the solve starts and inside it, and a 40-cycle    first access after each reset, a 5-candidate
+                  rst_n with results held                                    event after full ones
+reset_axi         rst_n, aresetn and both at their minimum length, asserted  One response or none as the reset allows, the     R5
+                  in each clk cycle of a table write or read, after odd and  entry old for SLVERR and new for OKAY, no late
+                  even numbers of earlier transfers                          replay, registers after the reset
+framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
+                  candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR
+                  singular slots, a repeated and two late candidates, a
+                  stray ``first``, single-word events, 257 and 256
+                  saturating tracks on one vertex (sums up to 2^27 - 256),
+                  256 and 258 physical tracks
+registers         Table load and read-back, staging register, partial        SLVERR and read data 0 for every access error,    R6
+                  strobes, unmapped and read-only offsets, unused bits,      tables and beamline unchanged after refused
+                  write and read in one cycle, address and data apart,       accesses, STATUS.event open, idle only after the
+                  slow bready and rready, accesses while not idle,           last record, CLEAR during discards
+                  CTRL.enable cleared inside an event
+random            Random and saturating table contents and beamline,         Counters and status at the end                    R2, R4
+                  events with random fields, repeated and late candidates,
+                  words before ``first``, up to 260 tracks, random gaps,
+                  res_ready, bready and rready
+================  =========================================================  ================================================  ================
+
+Sign-off repeats every run on the synthesized and the final netlists, from
+random and all-ones start states. That covers the random start of finding R2
+and the unknown outputs of finding R6.
+
+Readings of the specification
+-----------------------------
+
+These rules are not stated to the cycle, and the bench takes them as follows.
+
+- A reset is taken by flops, so a port may still complete one handshake at
+  the first edge at which its own reset is low, and the AXI port at the first
+  two aclk edges of rst_n, which reaches it through a flop of the aclk domain.
+- A write and a read offered in the same cycle pass when the read is answered
+  after the write with the written value. A slave may accept the read address
+  before the write response.
+- After rst_n the staging register may hold 0 or its old value, since the
+  interface gives it no reset value. The reset sweep accepts either for a
+  high word accepted after the reset.
+- Offsets that are not in the register table are refused, unaligned ones
+  (such as 0x0002) included.
+- The throughput figures are the smallest over all six events of the
+  workload.
+
+Not covered
+-----------
+
+- The saturation of DROPPED and DISCARDED at 65,535 and the wrap of EVENTS,
+  which need far more cycles than the runs allow.
+- A register read in the cycle of a hardware update, whose cycle the bench
+  cannot place from the ports. CLEAR during discards is only bounded.
+- Lane counts other than the default, since the bench does not override
+  LANES.
+- Scan, which has its own shift simulation.
