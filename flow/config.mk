@@ -22,6 +22,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The register files come with an empty GDS.
 export GDS_ALLOW_EMPTY = fake.*
 
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
@@ -35,6 +38,29 @@ export PDN_TCL = flow/pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
-# ROUTING LAYERS
+# CLOCK TREE
+# The tree is built without the memories and with a bound on skew, since the builder otherwise spends
+# skew on timing and moves the port registers off the mean arrival. Timing is repaired in the hook,
+# once the SDC has been read again on the built tree.
+export PRE_CTS_TCL = flow/clock_tree_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/clock_tree_finish.tcl
+export LAYOUT_SDC_FILE = constraints/layout.sdc
+
+# TIMING REPAIR
+# Hold is repaired with 15 ps in hand at both corners, for the few ps by which extracted wires and
+# sign-off's reading of the fast corner fall short of the estimates. The memory inputs need 50 ps of
+# hold each, and the floorplan leaves room for their buffers.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+# Signals on M2 to M7 (M1 holds only pins and rails), M8 and M9 for the grid alone.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_finish.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = flow/final_parasitics.tcl

@@ -72,7 +72,8 @@ foreach bank $banks spot $spots {
 # About 66 um wide, with its east edge at 85% of the core width, which leaves the refit lanes and the
 # output room below the keep-out. From east to west: the gain table above the vertex memory with pins
 # east, a 16 um channel for the read registers of the event buffers, then event buffer 1 with pins east
-# into the channel and event buffer 0 back to back with it, pins west toward the centre.
+# into the channel and event buffer 0 back to back with it, pins west toward the centre. The two buffers
+stand one halo apart, because their M4 obstructions closer than that break the M4 spacing rule.
 lassign [memory_size u_event_buffer_0.u_macro] buffer_width buffer_height
 lassign [memory_size u_vertex_memory.u_macro] vertex_width vertex_height
 set east_x [expr {$core_x1 - 0.15 * $core_width}]
@@ -82,7 +83,7 @@ set gain_y [expr {$buffer_y + $buffer_height - $table_height}]
 place_memory u_gain_table.u_macro $gain_x $gain_y MY
 place_memory u_vertex_memory.u_macro [expr {$east_x - $vertex_width}] [expr {$gain_y - 4.32 - $vertex_height}] MY
 place_memory u_event_buffer_1.u_macro [expr {$gain_x - $channel - $buffer_width}] $buffer_y MY
-place_memory u_event_buffer_0.u_macro [expr {[lindex [macro_box u_event_buffer_1.u_macro] 0] - $buffer_width}] $buffer_y R0
+place_memory u_event_buffer_0.u_macro [expr {[lindex [macro_box u_event_buffer_1.u_macro] 0] - $::env(MACRO_ROWS_HALO_X) - $buffer_width}] $buffer_y R0
 
 # HOLD BUFFER ROOM
 # Every memory input needs about 50 ps of hold at each corner, about five buffers. A soft blockage in front
