@@ -1,0 +1,50 @@
+include tools/tools.mk
+include Makefile.flow
+include Makefile.checks
+
+SIGNOFF_CONFIG := signoff/vrf.toml
+SIGNOFF_DIR := build/signoff
+SIGNOFF_THREADS ?= 8
+
+.PHONY: all bench mutants netlist-placed equiv early ci signoff views
+
+all: place
+
+# FUNCTION
+# The testbench on the RTL, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/vrf.bench -j $(SIGNOFF_THREADS)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_DIR)/vrf.mutants -j $(SIGNOFF_THREADS)
+
+# EQUIVALENCE
+# The placed netlist, scan chains included, against the RTL
+netlist-placed: $(FLOW_DIR)/placed.v
+
+$(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.def
+	$(FLOW_MAKE) run RUN_SCRIPT=flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_write_netlist \
+	  LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_NETLIST=$@ > /dev/null
+
+equiv: $(FLOW_DIR)/placed.v
+	$(call prove_rtl,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equiv,$(FLOW_RTL))
+
+# CONSTRAINTS BEFORE ROUTING
+early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/vrf.early -j $(SIGNOFF_THREADS)
+
+# CONTINUOUS INTEGRATION
+# Function with mutants, the flow through placement, the floorplan rules, equivalence of the placed
+# netlist with the RTL, and the constraints on the placed design
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+
+# SIGN-OFF
+# From a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff: final
+	$(MAKE) --no-print-directory checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
