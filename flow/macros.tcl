@@ -73,7 +73,7 @@ foreach bank $banks spot $spots {
 # output room below the keep-out. From east to west: the gain table above the vertex memory with pins
 # east, a 16 um channel for the read registers of the event buffers, then event buffer 1 with pins east
 # into the channel and event buffer 0 back to back with it, pins west toward the centre. The two buffers
-stand one halo apart, because their M4 obstructions closer than that break the M4 spacing rule.
+# stand one halo apart, because their M4 obstructions closer than that break the M4 spacing rule.
 lassign [memory_size u_event_buffer_0.u_macro] buffer_width buffer_height
 lassign [memory_size u_vertex_memory.u_macro] vertex_width vertex_height
 set east_x [expr {$core_x1 - 0.15 * $core_width}]
