@@ -569,10 +569,15 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle. The core area is the standard-cell area after
-scan replacement plus the macro area (5,920 um2), divided by the starting
-utilization of 0.54. The outline is recomputed at the first synthesis and is
-fixed at RTL freeze. The data flow runs west to east, so the regions are
-columns in that order.
+scan replacement plus the macro area, divided by the starting utilization of
+0.54. At the first synthesis with two lanes the netlist held 7,951 um2 of
+cells, scan replacement adds 699 um2 on 9,587 flops, and the macros take
+5,920 um2, so the core is 26,956 um2. A core of 234.36 x 115.02 um inside a
+margin of 2.16 um on each side gives a die of 238.68 x 119.34 um. The margin
+keeps the core origin on the row grid and on the M4 tracks, so that macros
+placed on whole rows keep their pins on track. The outline is fixed at RTL
+freeze. The data flow runs west to east, so the regions are columns in that
+order.
 
 ==============  ==========================================================================
 Region          Contents

@@ -64,9 +64,9 @@ modes = ["func"]
 reason = "held by the chip in functional operation, and scan_en deselects the scan data pins that it reaches"
 
 # POWER
-# The chip's bumps, 40 um apart for each rail, as points on the M9 straps. The straps stand 20 um apart
-# from 7.16 um (VSS) and 17.16 um (VDD), whatever the outline, and the points fit an outline of 230 x 125 um
-# or more. They are to be checked again when the outline is fixed at RTL freeze.
+# The chip's bumps, 40 um apart for each rail in a staggered array, as points on the M9 straps of the
+# outline fixed at RTL freeze (238.68 x 119.34 um): VDD straps stand at x = 17.16 + 20k um, VSS straps
+# at 27.16 + 20k um.
 [power]
 sources.VDD = [
   ["M9", 17.16, 20.0], ["M9", 57.16, 20.0], ["M9", 97.16, 20.0], ["M9", 137.16, 20.0], ["M9", 177.16, 20.0], ["M9", 217.16, 20.0],
@@ -76,5 +76,4 @@ sources.VDD = [
 sources.VSS = [
   ["M9", 27.16, 40.0], ["M9", 67.16, 40.0], ["M9", 107.16, 40.0], ["M9", 147.16, 40.0], ["M9", 187.16, 40.0], ["M9", 227.16, 40.0],
   ["M9", 27.16, 80.0], ["M9", 67.16, 80.0], ["M9", 107.16, 80.0], ["M9", 147.16, 80.0], ["M9", 187.16, 80.0], ["M9", 227.16, 80.0],
-  ["M9", 27.16, 120.0], ["M9", 67.16, 120.0], ["M9", 107.16, 120.0], ["M9", 147.16, 120.0], ["M9", 187.16, 120.0], ["M9", 227.16, 120.0],
 ]
