@@ -106,32 +106,32 @@ These accesses get SLVERR and have no effect (a read returns 0):
 Requests that meet
 ------------------
 
-====================================================  ================================================
-Case                                                  Outcome
-====================================================  ================================================
-AXI write and read valid in the same aclk cycle        The write is taken first and the read after its
-                                                      response. One transfer is in flight at a time.
+=====================================================  ================================================
+Case                                                   Outcome
+=====================================================  ================================================
+AXI write and read valid in the same aclk cycle        Both are accepted. The write is done and answered
+                                                       first, then the read, which sees the write.
 Write of CTRL.enable to 0 during an event              The event and all accepted events finish.
-                                                      trk_ready falls at the next event boundary.
+                                                       trk_ready falls at the next event boundary.
 Write of CTRL.enable to 1 with events in flight        Accepted at once. New events open as parity
-                                                      allows.
+                                                       allows.
 Table or beamline access while not idle                SLVERR, no effect.
 Register read in the cycle of a hardware update        The read returns the value before the update.
 CLEAR in the cycle of a counter increment              The counter reads 0 afterwards (the increment is
-                                                      lost).
+                                                       lost).
 Contributions of several tracks to one vertex          The sums are exact in any order, so the result
 in one frame or in consecutive frames                  does not depend on lane or timing.
 Two candidates for one slot in one event               The later one sets the seed.
 Solver write and vertex-record read in one cycle       The write is done first, and the record read
-                                                      waits a cycle. The record order is unchanged.
+                                                       waits a cycle. The record order is unchanged.
 AXI transfer accepted, then rst_n alone                Completes with SLVERR and has no effect. No new
-                                                      transfer is accepted until rst_n has ended.
+                                                       transfer is accepted until rst_n has ended.
 AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
-                                                      effect, otherwise not. Its response is dropped.
-                                                      Nothing is repeated after the reset.
+                                                       effect, otherwise not. Its response is dropped.
+                                                       Nothing is repeated after the reset.
 Words on trk_data during rst_n                         Not accepted (trk_ready low). After the reset,
-                                                      words are discarded up to the next ``first``.
-====================================================  ================================================
+                                                       words are discarded up to the next ``first``.
+=====================================================  ================================================
 
 Resets
 ------

@@ -226,13 +226,13 @@ positions) share one unit, the position LSB of 10 um. phi0 is scaled so that
 
 Each table holds 256 entries of 64 bits.
 
-============  ==============  ==========================================================
-Table         Index           Entry (from bit 0)
-============  ==============  ==========================================================
-phi           phi0[17:10]     sin 15:0, cos 31:16, dsin 47:32, dcos 63:48 (all signed)
-weight        curvature[17:10]  w_t 15:0, w_l 31:16 (unsigned), 63:32 reserved
-gain          curvature[17:10]  g_curv 15:0, g_phi 31:16, g_cot 47:32 (signed), 63:48 reserved
-============  ==============  ==========================================================
+========  ================  ================================================================
+Table     Index             Entry (from bit 0)
+========  ================  ================================================================
+phi       phi0[17:10]       sin 15:0, cos 31:16, dsin 47:32, dcos 63:48 (all signed)
+weight    curvature[17:10]  w_t 15:0, w_l 31:16 (unsigned), 63:32 reserved
+gain      curvature[17:10]  g_curv 15:0, g_phi 31:16, g_cot 47:32 (signed), 63:48 reserved
+========  ================  ================================================================
 
 The index takes the field's top eight bits as they stand (so negative values
 use the upper half of the table). The phi entry gives sin and cos at the

@@ -1,12 +1,17 @@
 Runs
 ====
 
-Each row is one run that decided something. Slack is at the SS corner for
-clk, with OCV and uncertainty, as the stage reports it. The record of each
-run is the file named in its row.
+Each row is one run that decided something. Setup slack is at the SS corner
+for clk and hold slack at the FF corner, with OCV and uncertainty, as the
+stage reports it (placement with ideal clocks). Cells exclude taps and fill.
+The record of each run is the file named in its row.
 
-=====================  =========  ========  =========  ========  ==========  =====  =========  ========================
-Run                    Stage      WNS (ps)  TNS (ps)   Hold (ps) Overflow    DRC    Cells      Record
-=====================  =========  ========  =========  ========  ==========  =====  =========  ========================
-first synthesis        synthesis  +4.5      0          -         -           -      55,789     first_synthesis.rst
-=====================  =========  ========  =========  ========  ==========  =====  =========  ========================
+===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
+Run (commit)                 Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells   Cell area  Record
+                                                                                                (um2)
+===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
+first synthesis (d307b54)    synthesis  +4.5      0         -          -         -      55,789  7,769      first_synthesis.rst
+first route (c3d8b2b)        final      +23.7     0         +11.4      0         1      63,286  9,270      first_layout.rst
+scan hold fix (de82d20)      placement  +28.8     0         +0.9       -         -      60,418  -          first_layout.rst
+scan hold fix (de82d20)      final      +17.2     0         +13.8      0         0      64,477  9,375      first_layout.rst
+===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
