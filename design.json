@@ -41,7 +41,8 @@
       "+test=reset_axi +seed=6",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=saturation +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

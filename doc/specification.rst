@@ -125,6 +125,10 @@ Interlocks
 - A refit lane starts a track, and the record reader starts a record, only
   with a free credit of the output FIFO.
 
+Both parities take the same paths through the block, so an event offered to
+the idle block gives every result word the same number of cycles after its
+last word, whichever parity it takes.
+
 Cycle budget
 ~~~~~~~~~~~~
 

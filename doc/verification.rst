@@ -20,14 +20,17 @@ The bench is made of three parts.
   track stream, applies the framing rules of the section Input framing and
   errors, and appends the result words of an event when its last word is
   accepted. It also keeps the discard and drop counters and the sticky status
-  bits.
+  bits. It keeps the value of every saturating stage before and after its
+  clamp, and it can force one stage of one track to a given value, which
+  tells whether one LSB of that stage reaches a result word.
 - The stimulus (package ``vrf_stimulus_pkg``) makes table contents and
   events. Physical tables hold sin and cos at the start of each phi bin with
   their change across it, weights of about 1,300 to 4,200 that fall with
   the curvature, and gains below 0.2 per position LSB. Physical tracks are drawn
   from true vertices within 6 LSB of the beamline and 40 LSB of their seeds,
   with a few LSB of noise, so that most vertices solve. Random contents put
-  four fields in ten at 0x7FFF, 0x8000, 0xFFFF or zero.
+  four fields in ten at 0x7FFF, 0x8000, 0xFFFF or zero. The stimulus also
+  builds the tracks and table entries of the saturation run.
 - The bench (module ``vrf_tb``) holds the clocks, the track source, the
   monitors, an AXI4-Lite master and the tests.
 
@@ -73,6 +76,9 @@ First access                                A transfer offered in the first cycl
                                             within 8 aclk cycles.
 Unknown values                              No ready or valid output is unknown after reset (four-state
                                             simulators only).
+Parity timing                               An event offered twice to the idle block at the same frame phase
+                                            gives each result word the same number of cycles after its last
+                                            word both times.
 Throughput                                  Both figures of the section Throughput figures are at least
                                             LANES / 4.
 Progress                                    Every wait has its own limit, and a watchdog ends a run after
@@ -112,11 +118,12 @@ reset_axi         rst_n, aresetn and both at their minimum length, asserted  One
                   in each clk cycle of a table write or read, after odd and  entry old for SLVERR and new for OKAY, no late
                   even numbers of earlier transfers                          replay, registers after the reset
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
-                  candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR
+                  candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
                   stray ``first``, single-word events, 257 and 256
                   saturating tracks on one vertex (sums up to 2^27 - 256),
-                  256 and 258 physical tracks
+                  256 and 258 physical tracks, then events of 20 to
+                  19 + LANES tracks, each offered twice at each frame phase
 registers         Table load and read-back, staging register, partial        SLVERR and read data 0 for every access error,    R6
                   strobes, unmapped and read-only offsets, unused bits,      tables and beamline unchanged after refused
                   write and read in one cycle, address and data apart,       accesses, STATUS.event open, idle only after the
@@ -126,11 +133,102 @@ random            Random and saturating table contents and beamline,         Cou
                   events with random fields, repeated and late candidates,
                   words before ``first``, up to 260 tracks, random gaps,
                   res_ready, bready and rready
+saturation        Tracks and table entries that put each reachable           Prints for each stage and bound how many values   Arithmetic
+                  saturating stage of pass one and pass two one LSB inside   are seen to one LSB
+                  each bound, on it and one to four LSB outside, in three
+                  events at a beamline of (26000, 26000)
 ================  =========================================================  ================================================  ================
 
 Sign-off repeats every run on the synthesized and the final netlists, from
 random and all-ones start states. That covers the random start of finding R2
 and the unknown outputs of finding R6.
+
+Saturation boundaries
+---------------------
+
+The saturation run builds its tracks at run time from the model's own
+arithmetic. For each value it starts a track near the bound and moves one or
+two fields or table words by halving until the stage's value before its clamp
+is exactly the value wanted. Each track of a pass-one stage gets its own slot
+with three anchor tracks in other directions, so that the slot solves. The
+tracks for b0, b1 and b2 also get a mirror track with the opposite residuals,
+which keeps the slot's sums and offsets small. The tracks for s, c and the
+pass-two stages carry zero weights, so they add nothing to the sums, and they
+share one host slot. The anchors are then drawn again, from light to heavy,
+until the model shows that moving the stage one LSB inward changes a result
+word. A value that no draw shows is still run and checked.
+
+======================  ===========  ======  ===================
+Stage                   Bounds       Values  Seen to one LSB
+======================  ===========  ======  ===================
+s, c, rt, rl            both         48      48
+M00, M11                upper        12      0
+M01                     both         12      11
+M02, M12                both         10      3
+b0, b1, b2              both         36      34
+rt2, curv, phi, cot     both         48      48
+rl2                     both         12      7
+======================  ===========  ======  ===================
+
+The counts are those of seed 10, 151 of the 178 values, and other seeds give
+152 to 161. Each value runs from one LSB inside its bound to four outside,
+except for M02 and M12, which are multiples of four and take those multiples
+from four inside to four outside.
+
+An entry of M00 or M11 at 2^19 makes its pivot as large, and one LSB of it
+moves the reciprocal by less than its last bit, so no result word changes. The
+same holds for most values of M02 and M12, whose tracks also make M00 or M11
+that large. rl2 reaches the results only through the correction of cot theta,
+which stays in range only for gains below one half. At -2^17, a multiple of
+4096, such a gain rounds one LSB of rl2 away, so only the value inside that
+bound is seen.
+
+The other saturating stages cannot reach their bounds, or reach them only
+where a later stage is clamped whatever their value.
+
+=====================================  ==================  =============
+Stage                                  Largest magnitude   Bound
+=====================================  ==================  =============
+u, v                                   262,144             524,287
+xs, xc, ys, yc                         65,536              131,071
+ws, wc                                 131,070             131,071
+wu, wv                                 1,048,560           2,097,151
+M22                                    262,140             524,287
+M00, M11 (lower bound)                 0                   -524,288
+Products by vx and vy in rt2 and rl2   98,304              262,143
+=====================================  ==================  =============
+
+The products by t inside rl and rl2 do reach their bounds, but z0 - zs and
+z0 - vz are too small to bring rl or rl2 back inside its own range there, so
+their clamps cannot change a result.
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 in the
+control logic. The runs catch 26 and 19 of them. No input at the ports can
+show the survivors.
+
+============  ===============================================  ================================================================
+Mutant        Change                                           Why no run can catch it
+============  ===============================================  ================================================================
+18            The reset clears the candidate mask of parity    The first word of the next event of parity 1 writes that mask,
+              0 twice and leaves that of parity 1              and nothing reads it before.
+22            Bit 1 of lane 0's ``address_last`` is inverted   The register is loaded with valid[8] and read with valid[12]. The
+              at its input                                     three edges between, on a clock that valid[9] to valid[11] keep
+                                                               running, invert it back.
+24            Bit 2 of b1's sum is inverted at the             A comparison with -2^19 does not depend on the bits below bit
+              comparison with the lower bound                  19.
+28            Bit 13 of lane 1's ``m01`` is inverted at its    The register is loaded with valid[10] and read with valid[12]. The
+              output                                           held edge between inverts it back.
+91 (control)  The solver's valid chain is not reset            The vertices in flight leave the pipeline within ten cycles of
+                                                               the release, before CTRL.enable, which the reset clears, can be
+                                                               set again and a new solve start. Their writes go to the vertex
+                                                               memory, which the next solve overwrites before any read.
+============  ===============================================  ================================================================
+
+The framing run's parity timing catches mutant 21, a drain timer of parity 1
+that is two cycles longer than that of parity 0.
 
 Readings of the specification
 -----------------------------
@@ -150,6 +248,9 @@ These rules are not stated to the cycle, and the bench takes them as follows.
   (such as 0x0002) included.
 - The throughput figures are the smallest over all six events of the
   workload.
+- An event's parity selects only its storage. The same event offered to the
+  idle block at the same frame phase therefore gives each result word the
+  same number of cycles after its last word, whatever its parity.
 
 Not covered
 -----------
@@ -160,4 +261,6 @@ Not covered
   cannot place from the ports. CLEAR during discards is only bounded.
 - Lane counts other than the default, since the bench does not override
   LANES.
+- The saturating stages of the solve and of the vertex record positions at
+  their bounds, which the saturation run does not build.
 - Scan, which has its own shift simulation.
