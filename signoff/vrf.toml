@@ -46,6 +46,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the interface ignores AXI4-Lite protection: every access is allowed whatever its protection bits"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -57,16 +63,10 @@ scheme = "reset"
 from = ["aresetn"]
 reason = "asserted asynchronously at its pin and released through the two-flop synchronizer of the aclk domain"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_in"]
-modes = ["func"]
-reason = "held by the chip in functional operation, and scan_en deselects the scan data pins that it reaches"
-
 # POWER
-# The chip's bumps, 40 um apart for each rail in a staggered array, as points on the M9 straps of the
-# outline fixed at RTL freeze (238.68 x 119.34 um): VDD straps stand at x = 17.16 + 20k um, VSS straps
-# at 27.16 + 20k um.
+# The chip's bumps, 40 um apart for each rail, as points on the M9 straps of the outline fixed at RTL
+# freeze (238.68 x 119.34 um): VDD straps stand at x = 17.16 + 20k um, VSS straps at 27.16 + 20k um,
+# and both rails have bump rows at y = 20, 60 and 100 um.
 [power]
 sources.VDD = [
   ["M9", 17.16, 20.0], ["M9", 57.16, 20.0], ["M9", 97.16, 20.0], ["M9", 137.16, 20.0], ["M9", 177.16, 20.0], ["M9", 217.16, 20.0],
@@ -74,6 +74,7 @@ sources.VDD = [
   ["M9", 17.16, 100.0], ["M9", 57.16, 100.0], ["M9", 97.16, 100.0], ["M9", 137.16, 100.0], ["M9", 177.16, 100.0], ["M9", 217.16, 100.0],
 ]
 sources.VSS = [
-  ["M9", 27.16, 40.0], ["M9", 67.16, 40.0], ["M9", 107.16, 40.0], ["M9", 147.16, 40.0], ["M9", 187.16, 40.0], ["M9", 227.16, 40.0],
-  ["M9", 27.16, 80.0], ["M9", 67.16, 80.0], ["M9", 107.16, 80.0], ["M9", 147.16, 80.0], ["M9", 187.16, 80.0], ["M9", 227.16, 80.0],
+  ["M9", 27.16, 20.0], ["M9", 67.16, 20.0], ["M9", 107.16, 20.0], ["M9", 147.16, 20.0], ["M9", 187.16, 20.0], ["M9", 227.16, 20.0],
+  ["M9", 27.16, 60.0], ["M9", 67.16, 60.0], ["M9", 107.16, 60.0], ["M9", 147.16, 60.0], ["M9", 187.16, 60.0], ["M9", 227.16, 60.0],
+  ["M9", 27.16, 100.0], ["M9", 67.16, 100.0], ["M9", 107.16, 100.0], ["M9", 147.16, 100.0], ["M9", 187.16, 100.0], ["M9", 227.16, 100.0],
 ]
