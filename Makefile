@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
 
-.PHONY: all bench mutants netlist-placed equiv early ci signoff views
+.PHONY: all bench mutants netlist-placed equiv early ci signoff picture
 
 all: place
 
@@ -34,10 +34,10 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/vrf.early -j $(SIGNOFF_THREADS)
 
 # CONTINUOUS INTEGRATION
-# Function with mutants, the flow through placement, the floorplan rules, equivalence of the placed
+# Function with coverage and mutants, the flow through placement, the floorplan rules, equivalence of the placed
 # netlist with the RTL, and the constraints on the placed design
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv
@@ -48,3 +48,9 @@ ci:
 signoff: final
 	$(MAKE) --no-print-directory checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
+# PICTURE
+# The small picture of the final layout that the README shows, made from the final DEF
+picture: $(FLOW_DIR)/final.def
+	LAYOUT_DEF=$< LAYOUT_IMAGE=runs/layout.png LAYOUT_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash flow/route_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1

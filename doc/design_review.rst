@@ -111,7 +111,7 @@ Second reading
      - medium
      - At four lanes the solver gets no slot while tracks stream, so after a long stall the period grows to about 680 cycles and never recovers.
      - At four lanes the input holds an event's tracks until the solver has read all 32 slots of the previous event.
-     - Specification only: the design is built at the lane count of the first synthesis, and a four-lane build needs its own sustained-workload run after a long stall.
+     - Built into the RTL for LANES = 4 and not covered by the bench, which runs at the two lanes of the first synthesis, where the solver has slot 0 in every frame. A four-lane trial of the top measured 0.687 tracks a cycle in pass one with the hold in place, under its bar of 1.0, so the rule must be reworked before a four-lane build. This stays open.
    * - C6
      - medium
      - The clk and aclk pins may differ by tens of picoseconds, which eats the hold margin of the synchronous crossings.

@@ -32,6 +32,10 @@ if {[info exists ::env(LAYOUT_MARKERS)]} {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.15
+if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -area $area -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
   -display_option {Layers/V8 false} $::env(LAYOUT_IMAGE)
