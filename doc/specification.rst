@@ -527,8 +527,11 @@ Clock gating
 Clock gates (ICG cells behind ``vrf_clock_gate``, test enable on scan_en)
 cover each lane, each refit lane, the solver, the accumulator pipeline and the
 register bank. Every gate's enable includes its domain's synchronized reset,
-so the synchronous reset reaches the flops behind it. The memories' clocks
-are not gated, because their abstract charges every clock edge alike.
+so the synchronous reset reaches the flops behind it. The memories' clock
+pins are not gated in this version. Their abstracts charge every edge at a
+clock pin, whether the memory is enabled or not, so a gate in front of a
+clock pin that opens only for an access would save power. The drop meets its
+limit without such gates.
 
 Modes and scan
 ~~~~~~~~~~~~~~

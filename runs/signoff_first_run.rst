@@ -69,6 +69,24 @@ is the three-lane figure, and the block, built at the two lanes that the
 first synthesis chose, meets the specification's bar of 0.5. Both rows stand
 in ``signoff/pending``.
 
+The project's own checks (``make checks``, 2.5 minutes) passed on the same
+layout::
+
+    check_slvt_share: PASS, SLVT 0 of 63836 cells is 0.0%, limit 25%
+    PASS: clk skew 34.2 ps in func at slow, limit 60 ps
+    PASS: clk skew 19.1 ps in func at fast, limit 60 ps
+    PASS: aclk skew 0.4 ps in func at slow, limit 60 ps
+    PASS: setup slack of the loop at slow is 105.5 ps
+    PASS: hold slack of the loop at slow is 86.5 ps
+    PASS: hold slack of the loop at fast is 39.8 ps
+    SHIFT DONE, 696 cycles, 0 chains failed
+    X START DONE, 0 outputs unknown
+
+The clock check measures the tree in func mode only. The tree is the same in
+shift mode, where the timer passes no rising edge through the clock gates
+whose test enable is held at 1. The constraints set no clock-path slew
+limit, so no per-pin clock slew check is made beyond sign-off's own.
+
 Not judged by these runs: the memories' timing and power, which rest on
 their typical-only abstracts (sign-off marks those paths and the drop as
 estimates); DRC on the 230 windows outside the 58 that the deck sampled;
