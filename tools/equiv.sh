@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh NETLIST.v OUT_DIR RTL_FILES...
+# usage: tools/equiv.sh NETLIST.v OUT_DIR HINTS_DIR RTL_FILES...
 set -euo pipefail
 netlist=$1
 out=$2
-shift 2
+hints=$3
+shift 3
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one folder below.
@@ -26,8 +27,17 @@ done
 
 # REFERENCE
 # The scan outputs exist only once the chains are stitched, so they leave both sides.
-gatesyn ref --top vrf --lib "${libs[@]}" --remove-port 'scan_out' \
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+gatesyn ref --top vrf "${lib_args[@]}" --remove-port 'scan_out' \
   --findings "$out/findings.txt" -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1
+
+# HINTS
+# The stages that synthesis wrote guide the search from the RTL to the netlist; nothing in them is believed.
+rm -rf "$out/in/stages"
+cp -r "$hints" "$out/in/stages"
 
 # NETLIST
 sed -e 's/^\(\s*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
@@ -37,7 +47,9 @@ sed -e 's/^\(\s*\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
 # JOB
 lib_list=$(printf "'%s', " "${libs[@]}")
 cat > "$out/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'vrf'
 verilog_design2_top: 'vrf'
 liberty_files: [${lib_list%, }]
@@ -52,6 +64,7 @@ report_json: report.json
 log_file: eq.log
 budget_wall_s: 1500
 threads: 8
+hints: ['in/stages']
 JOB
 
 # PROOF

@@ -36,7 +36,7 @@ link_design
 read_sdc -read_dir /opt/signoff constraints/layout.sdc
 
 # SYNTHESIS
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/vrf.v
 report_estimate > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

@@ -12,5 +12,5 @@ layout_flow = $(if $(LAYOUT_EXE),,$(error laypnr is not installed))$(MAKE) --no-
 # $(call prove_equal,JOB)
 prove_equal = eqcheck --config $(1)
 
-# $(call prove_rtl,NETLIST,OUT_DIR,RTL_FILES)
-prove_rtl = tools/equiv.sh $(1) $(2) $(3)
+# $(call prove_rtl,NETLIST,OUT_DIR,HINTS_DIR,RTL_FILES)
+prove_rtl = tools/equiv.sh $(1) $(2) $(3) $(4)
