@@ -27,7 +27,7 @@ $(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.def
 	  LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_NETLIST=$@ > /dev/null
 
 equiv: $(FLOW_DIR)/placed.v
-	$(call prove_rtl,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equiv,$(FLOW_RTL))
+	$(call prove_rtl,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth/stages,$(FLOW_RTL))
 
 # CONSTRAINTS BEFORE ROUTING
 early: $(FLOW_DIR)/placed.def
