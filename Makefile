@@ -44,8 +44,8 @@ ci:
 	$(MAKE) --no-print-directory early
 
 # SIGN-OFF
-# From a clean checkout to GDS, then the sign-off command and the project's own checks
-signoff: final
+# From a clean checkout to GDS and the hand-off views, then the project's own checks and the sign-off command
+signoff: views
 	$(MAKE) --no-print-directory checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
