@@ -16,4 +16,5 @@ scan hold fix (de82d20)      placement  +28.8     0         +0.9       -        
 scan hold fix (de82d20)      final      +17.2     0         +13.8      0         0      64,477  9,375      first_layout.rst
 sign-off 1 (de82d20)         sign-off   +25.1     0         +12.7      0         568    63,836  9,375      signoff_first_run.rst
 sign-off 2 (1e64422)         sign-off   +31.2     0         +14.2      0         0      63,836  9,309      signoff_first_run.rst
+clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0      63,836  9,309      signoff_first_run.rst
 ===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================

@@ -69,6 +69,15 @@ is the three-lane figure, and the block, built at the two lanes that the
 first synthesis chose, meets the specification's bar of 0.5. Both rows stand
 in ``signoff/pending``.
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run in a fresh clone of commit ae855ad, after RTL
+freeze, from an empty build folder (22 minutes at 8 threads). The placed
+DEF came out identical to that of the recorded run, every project check
+gave the same figures, and sign-off ended in SIGNOFF OPEN with 28 checks
+passed, the record check among them, and the goals check open.
+
 The project's own checks (``make checks``, 2.5 minutes) passed on the same
 layout::
 
