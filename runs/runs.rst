@@ -6,15 +6,15 @@ for clk and hold slack at the FF corner, with OCV and uncertainty, as the
 stage reports it (placement with ideal clocks). Cells exclude taps and fill.
 The record of each run is the file named in its row.
 
-===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
-Run (commit)                 Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Cells   Cell area  Record
-                                                                                                (um2)
-===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
-first synthesis (d307b54)    synthesis  +4.5      0         -          -         -      55,789  7,769      first_synthesis.rst
-first route (c3d8b2b)        final      +23.7     0         +11.4      0         1      63,286  9,270      first_layout.rst
-scan hold fix (de82d20)      placement  +28.8     0         +0.9       -         -      60,418  -          first_layout.rst
-scan hold fix (de82d20)      final      +17.2     0         +13.8      0         0      64,477  9,375      first_layout.rst
-sign-off 1 (de82d20)         sign-off   +25.1     0         +12.7      0         568    63,836  9,375      signoff_first_run.rst
-sign-off 2 (1e64422)         sign-off   +31.2     0         +14.2      0         0      63,836  9,309      signoff_first_run.rst
-clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0      63,836  9,309      signoff_first_run.rst
-===========================  =========  ========  ========  =========  ========  =====  ======  =========  ===================
+============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
+Run (commit)                  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Cell area  Record
+                                                                                               (um2)
+============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
+first synthesis (d307b54)     synthesis  +4.5      0         -          -         -    55,789  7,769      first_synthesis.rst
+first route (c3d8b2b)         final      +23.7     0         +11.4      0         1    63,286  9,270      first_layout.rst
+scan hold fix (de82d20)       placement  +28.8     0         +0.9       -         -    60,418  -          first_layout.rst
+scan hold fix (de82d20)       final      +17.2     0         +13.8      0         0    64,477  9,375      first_layout.rst
+sign-off 1 (de82d20)          sign-off   +25.1     0         +12.7      0         568  63,836  9,375      signoff_first_run.rst
+sign-off 2 (1e64422)          sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
+clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
+============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
