@@ -14,7 +14,7 @@ first synthesis (d307b54)     synthesis  +4.5      0         -          -       
 first route (c3d8b2b)         final      +23.7     0         +11.4      0         1    63,286  9,270      first_layout.rst
 scan hold fix (de82d20)       placement  +28.8     0         +0.9       -         -    60,418  -          first_layout.rst
 scan hold fix (de82d20)       final      +17.2     0         +13.8      0         0    64,477  9,375      first_layout.rst
-sign-off 1 (de82d20)          sign-off   +25.1     0         +12.7      0         568  63,836  9,375      signoff_first_run.rst
+sign-off 1 (de82d20)          sign-off   +25.1     0         +12.7      0         568  -       9,375      signoff_first_run.rst
 sign-off 2 (1e64422)          sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
 clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
 ============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
