@@ -44,10 +44,13 @@ ci:
 	$(MAKE) --no-print-directory early
 
 # SIGN-OFF
-# From a clean checkout to GDS and the hand-off views, then the project's own checks and the sign-off command
+# From a clean checkout to GDS and the hand-off views, then the project's own checks and the sign-off command.
+# Both run whatever the other gives, and the target fails if either failed.
 signoff: views
-	$(MAKE) --no-print-directory checks
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	status=0; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
 
 # PICTURE
 # The small picture of the final layout that the README shows, made from the final DEF

@@ -17,11 +17,10 @@ source [file join [file dirname [info script]] layout_timing.tcl]
 
 set mode $::env(CHECK_MODE)
 
-# Every pin that the clock reaches, from its source through buffers, gates and muxes to the clock pins
-# of registers and memories, with the load count of each driver's net.
-proc clock_network {clock} {
+# Every pin that a clock reaches from the given drivers, through buffers, gates and muxes to the clock
+# pins of registers and memories, with the load count of each driver's net.
+proc clock_network {drivers} {
   set found [dict create]
-  set drivers [get_property $clock sources]
   while {[llength $drivers]} {
     set next {}
     foreach driver $drivers {
@@ -46,6 +45,67 @@ proc clock_network {clock} {
     set drivers $next
   }
   return $found
+}
+
+# CLOCK ARRIVAL AT EVERY REGISTER
+# A register or memory clock pin that no edge reaches is left out of all timing in this mode, as happens
+# behind a clock gate whose test enable is held at 1 by case analysis. Such a gate still passes the
+# falling edge, and every register and memory of the block triggers on the rising one.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+judge [expr {[llength $clock_pins] > 0 && [llength $unclocked] == 0}] [format \
+  "%d of %d register and memory clock pins without a clock arrival in %s at %s%s" [llength $unclocked] \
+  [llength $clock_pins] $mode $corner [expr {[llength $unclocked] ? ", such as [join [lrange $unclocked 0 2] {, }]" : ""}]]
+
+# REGISTERS BEHIND THE CLOCK GATES
+set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+set register_pins [dict create]
+foreach pin $clock_pins {
+  dict set register_pins [get_full_name $pin] 1
+}
+set gated {}
+foreach gate $gates {
+  set count 0
+  dict for {pin loads} [clock_network [get_pins -of_objects $gate -filter "direction == output"]] {
+    if {[dict exists $register_pins [get_full_name $pin]]} {
+      lappend gated [get_cells -of_objects $pin]
+      incr count
+    }
+  }
+  say [format "clock gate %s: %d registers reached in %s at %s" [get_full_name $gate] $count $mode $corner]
+}
+say [format "%d clock gates, %d registers reached behind them in %s at %s" [llength $gates] [llength $gated] $mode $corner]
+
+# Worst setup and hold into the scan data pins of the gated registers, which only the shift mode times
+set scan_pins [get_pins -quiet -of_objects $gated -filter "lib_pin_name == SI"]
+foreach {side check} {max setup min hold} {
+  if {![llength $gates]} break
+  set paths {}
+  if {[llength $scan_pins]} {
+    set paths [find_timing_paths -to $scan_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  }
+  set worst {}
+  foreach path $paths {
+    if {![llength $worst] || [get_property $path slack] < [lindex $worst 0]} {
+      set worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {[llength $worst]} {
+    lassign $worst slack from to
+    say [format "chain %s behind the gates in %s at %s: worst slack %.1f ps, %s to %s" $check $mode $corner $slack $from $to]
+  } else {
+    say "chain $check behind the gates in $mode at $corner: no timed path into [llength $scan_pins] scan data pins"
+    if {$mode eq "shift"} {
+      judge 0 "no chain $check path behind the clock gates is timed in $mode at $corner"
+    }
+  }
 }
 
 # INSERTION DELAY AND SKEW
@@ -100,7 +160,7 @@ foreach row $rows {
 # WIDEST CLOCK NET
 set widest 0
 foreach clock [all_clocks] {
-  dict for {pin loads} [clock_network $clock] {
+  dict for {pin loads} [clock_network [get_property $clock sources]] {
     if {$loads > $widest} {
       set widest $loads
       set widest_driver [get_full_name $pin]
@@ -120,7 +180,7 @@ foreach clock [all_clocks] {
   }
   set over {}
   set unmeasured 0
-  set pins [dict keys [clock_network $clock]]
+  set pins [dict keys [clock_network [get_property $clock sources]]]
   foreach pin $pins {
     set worst {}
     dict for {edge limit} [dict get $slew_limits $name] {

@@ -55,7 +55,11 @@ foreach net [$block getNets] {
 
 # CONSTRAINTS
 # Clocks are propagated before the parasitics, which are not estimated for the nets of an ideal clock.
-# A placed layout has no tree yet, so its clocks stay ideal unless the caller asks for propagation.
+# A placed layout has no tree yet, so its clocks stay ideal unless the caller asks for propagation. Once
+# the tree is routed, the port budgets count from the registers' mean arrival, as in sign-off.
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 if {$routed || $propagate_clocks} {
   set_propagated_clock [all_clocks]
@@ -66,8 +70,15 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "read from $::env(CHECK_SPEF)"
 } elseif {$routed} {
+  # The platform's via resistances, which the technology LEF leaves out, go into the extraction too.
+  source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # The extraction stays in the database, and the timer sees it only through a SPEF.
+  set spef [file rootname $::env(CHECK_REPORT)].spef
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the wires of $routed routed nets"
 } else {
   source $platform/setRC.tcl
@@ -75,4 +86,33 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "estimated from placement (no routed nets)"
 }
 say "layout $::env(CHECK_DEF), [llength [get_cells *]] instances"
+
+# A routed net without parasitics would be timed as a bare pin load. Drivers of nets with no load
+# (unused adder carries, unread memory outputs and the unread protection inputs) have no wire.
+if {$routed} {
+  set annotation [sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }]
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found \d+ partially} $text -> count listing]} {
+    judge 0 "the parasitic annotation report could not be read"
+  } else {
+    set unannotated {}
+    foreach name [split [string trim $listing] \n] {
+      set name [string trim $name]
+      if {[llength [get_pins -quiet $name]]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
+        judge 0 "unannotated driver $name not found"
+        continue
+      }
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend unannotated $name
+      }
+    }
+    judge [expr {[llength $unannotated] == 0}] [format "%d loaded nets without parasitics (of %d unannotated drivers)%s" \
+      [llength $unannotated] $count [expr {[llength $unannotated] ? ", such as [lrange $unannotated 0 2]" : ""}]]
+  }
+}
+
 say "constraints $::env(CHECK_SDC), corner $corner ($process), parasitics $parasitics, clocks [expr {$routed || $propagate_clocks ? "propagated" : "ideal"}]"

@@ -21,4 +21,4 @@ set_thread_count 4
 set_routing_layers -signal M2-M7
 global_route
 detailed_route
-write_def $case/layout.def
+write_def $::env(CASE_LAYOUT)
