@@ -3,8 +3,10 @@ Luckau-VRF design review
 
 The plan of the block was reviewed against the customer's requirements before
 any design work, by working concrete cases through it. A second reading of
-the plan added cases C1 to C6. Each finding below is fixed in the
-specification, and the table gives the test or run that covers it. Test
+the plan added cases C1 to C6. A change after RTL freeze, the drain copy of
+the seeds, was reviewed in the same way and added C7 to C9. Each finding
+below is fixed in the specification, and the table gives the test or run
+that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
 
 First review
@@ -117,3 +119,31 @@ Second reading
      - The clk and aclk pins may differ by tens of picoseconds, which eats the hold margin of the synchronous crossings.
      - The integration notes allow 20 ps between the pins, and the constraints add 20 ps to setup and hold uncertainty between the clocks.
      - Constraints: the extra uncertainty on paths between the clocks, in both directions.
+
+Review of the drain copy
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C7
+     - high
+     - Eight events of 32 candidates and 256 tracks offered back to back from idle. The third event waits until the first has sent its last record, so the fourth first word follows the third by 732 cycles, above the 700 of the 28-crossing period (the steady period is 680).
+     - Pass two and the records read a drain copy of the seeds and mask, taken when pass two starts, and the input opens the next event of a parity once the last track of the event before has been read. The gap falls to 688 cycles.
+     - Testbench: the sustained workload's event period figure, and every run whose records are checked while the next event of the same parity fills.
+   * - C8
+     - medium
+     - The drain copy adds 544 flops inside the outline fixed at RTL freeze, and the utilization at the start of placement rises from 54.0% to 55.5%, outside the floorplan check's 54 +- 0.5%.
+     - A clock gate for each seed slot and for each output FIFO entry replaces an enable multiplexer at every flop, and the output FIFO holds 4 x LANES + 4 words (12 at two lanes, where 6 keep the full rate). The utilization at the start of placement is 53.8%.
+     - The floorplan check in CI, and the sustained workload's pass-two figure for the FIFO depth.
+   * - C9
+     - low
+     - STATUS.idle now waits for pass two to send its last record, but no run could tell: a block whose idle ignored pass two passed every run, because the testbench accepted idle with up to 16 results still to come and polled in step with the records.
+     - The testbench treats idle with any result still due as a failure, and polls from a random cycle after each of 24 events without tracks with CTRL.enable cleared during the solve.
+     - Testbench: the registers run (the block without the pass-two term fails it in five of six seeds).

@@ -82,9 +82,11 @@ Offset   Name        Access  Reset     Fields
 =======  ==========  ======  ========  ==========================================================
 
 Unused bits read as 0 and writes to them are ignored. STATUS.overflow and
-STATUS.discard are sticky. STATUS.idle is 1 when CTRL.enable is 0 and no
-event is open or in flight. STATUS.event open is 1 from the acceptance of an
-event's first word to that of its last word.
+STATUS.discard are sticky. STATUS.idle is 1 when CTRL.enable is 0, no
+event is open or in flight and the last result word of every accepted event,
+its last vertex record included, has been accepted at res_data. STATUS.event
+open is 1 from the acceptance of an event's first word to that of its last
+word.
 
 A table entry is 64 bits. Its low word is at offset +0 and its high word at
 +4. A write of the low word is held in a staging register. A write of the

@@ -36,7 +36,11 @@ vertex candidate words come first, then 0 to 256 track words.
 
 Events take the parities 0, 1, 0, 1 in order of arrival, starting at 0 after
 reset of the clk domain. The parity selects the event buffer, the seed bank,
-the candidate mask and the half of the sum banks.
+the candidate mask and the half of the sum banks. When pass two of an event
+starts, its seeds and mask are copied into a third bank, the drain copy,
+which pass two and the vertex records read. The seed bank of that parity is
+then free for the next event of the same parity once the last track has been
+read.
 
 Input framing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,7 +68,8 @@ Enable and idle
 CTRL.enable lets the input open events. While it is low, trk_ready is low
 between events. Clearing it during an event lets the input finish that event,
 and every accepted event is processed to its last record. STATUS.idle is 1
-when enable is low and no event is open or in flight. The tables and the
+when enable is low, no event is open or in flight, pass two has sent its
+last record and the output FIFO is empty. The tables and the
 beamline registers can be accessed only while STATUS.idle is 1. An access to
 them at any other time gets SLVERR and has no effect, so tables and beamline
 never change under an event.
@@ -114,8 +119,9 @@ reserved for them.
 Interlocks
 ~~~~~~~~~~
 
-- The input opens an event of parity p only when the previous event of parity
-  p has sent its last record into the output FIFO.
+- The input opens an event of parity p only when pass two of the previous
+  event of parity p has read its last track from the event buffer. Its
+  records, which read the drain copy, may still be in progress.
 - Pass one of an event has drained when its last contribution has been
   written to the sum banks.
 - The solver of event N+1 starts when pass one of N+1 has drained and pass two
@@ -146,7 +152,18 @@ Pass two and records               256 tracks at 0.75 a cycle, 32  374
 Pass one runs in stage one, and the solve and pass two in stage two, so the
 event period is the larger stage, 542 cycles against the 600 available. At
 LANES = 2 stage two is about 4 x 32 + 40 + 512 = 680 cycles against the 700
-of the 28-crossing period that two lanes imply.
+of the 28-crossing period that two lanes imply. The records of one event
+overlap the solve of the next, so they add nothing to the period.
+
+From idle, the first words of the first three events are accepted one pass
+one (543 and 544 cycles) apart, because the skid stage takes the third
+event's first word while that event waits for its event buffer. The third
+event opens when pass two of the first has read its last track. That wait
+covers the drain of pass one (16 cycles), the first solve (155 cycles, 27 of
+them latency) and the 514 cycles of track reads, so the fourth first word
+follows the third by 688 cycles. Later gaps are the steady 680 cycles. The
+transient leaves 12 cycles to the bar of 700, so a solver latency 13 cycles
+longer would break it.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -157,8 +174,15 @@ track words are accepted on the track input. Pass-two throughput is defined
 alike on the cycles in which its first and last track results are accepted on
 the result output. The figures ``pass1_tracks_per_cycle`` and
 ``pass2_tracks_per_cycle`` are the smallest of these over the events of the
-sustained workload, in which events of 32 candidates and 256 tracks arrive back
-to back with trk_valid and res_ready held high. The bar is LANES / 4 for each.
+sustained workload, in which eight events of 32 candidates and 256 tracks
+arrive back to back with trk_valid and res_ready held high. The bar is
+LANES / 4 for each.
+
+The event period ``event_period_cycles`` is the largest number of cycles
+between the acceptance of the first words of two consecutive events of the
+sustained workload. Its bar is one event every 28 crossings of 25 cycles
+(700 cycles) at LANES = 2, and every 24 crossings (600 cycles) at three or
+four lanes.
 
 Word formats
 ------------
@@ -397,26 +421,31 @@ Micro-architecture
 Units
 ~~~~~
 
-==================  ==========================================================  =========
-Module              Function                                                    Cells
-                                                                                (estimate)
-==================  ==========================================================  =========
-``vrf``             top, frame counter, event control and interlocks            600
-``vrf_input``       skid buffer, word decode, framing, seed banks, masks        2,500
-``vrf_lane``        pass-one linearization (one a lane)                         7,000
-``vrf_accum``       read-modify-write pipeline, forwarding, slot-valid vector   4,000
-``vrf_solver``      LDL-transpose solve, vertices in flight                     10,000
-``vrf_recip``       shared reciprocal                                           2,000
-``vrf_refit``       pass-two correction (one a lane)                            4,000
-``vrf_output``      record reader, output FIFO and credits                      1,500
-``vrf_axi``         AXI4-Lite slave (aclk)                                      700
-``vrf_regs``        registers, counters, table access (clk)                     800
-wrappers            ``vrf_sram_*``, ``vrf_regfile_64x64``, ``vrf_clock_gate``,
+==================  ==========================================================  ==========  ===========
+Module              Function                                                    Cells       Synthesized
+                                                                                (estimate)  (two lanes)
+==================  ==========================================================  ==========  ===========
+``vrf``             top, frame counter, event control and interlocks            600         2,227
+``vrf_input``       skid buffer, word decode, framing, seed banks, drain copy   2,500       5,484
+``vrf_lane``        pass-one linearization (one a lane)                         7,000       9,097
+``vrf_accum``       read-modify-write pipeline, forwarding, slot-valid vector   4,000       4,859
+``vrf_solver``      LDL-transpose solve, vertices in flight                     10,000      12,099
+``vrf_recip``       shared reciprocal                                           2,000       1,707
+``vrf_refit``       pass-two correction (one a lane)                            4,000       3,932
+``vrf_output``      record reader, output FIFO and credits                      1,500       1,574
+``vrf_axi``         AXI4-Lite slave (aclk)                                      700         257
+``vrf_regs``        registers, counters, table access (clk)                     800         896
+wrappers            ``vrf_sram_*``, ``vrf_regfile_64x64``, ``vrf_clock_gate``,              84
                     ``vrf_sync``
-==================  ==========================================================  =========
+==================  ==========================================================  ==========  ===========
 
-The total is about 55,000 cells at three lanes, 44,000 at two and 66,000 at
-four. LANES is set after the first synthesis to the value whose count is
+The estimates, made before any synthesis, add up to about 44,000 cells at
+two lanes, 55,000 at three and 66,000 at four. The synthesized column is the
+netlist of the two-lane build with the drain copy, 55,245 cells, with the
+lanes and refit lanes given as the mean of the two (their clock gates
+included). The wrappers' count holds the memory wrappers and the
+synchronizers, and each clock gate is counted in the unit that it serves.
+LANES is set after the first synthesis to the value whose count is
 nearest 50,000.
 
 Lanes
@@ -463,10 +492,13 @@ different cycles of each frame. The solver reads the sum banks in slot 0.
 Output
 ~~~~~~
 
-The output FIFO holds 16 words, more than the results in flight in the refit
-pipeline and the record reader. A refit lane starts a track only with a
-credit, and so does the record reader, so a long stall on res_ready stops the
-lanes at their next slot with nothing lost.
+The output FIFO holds 4 x LANES + 4 words, 12 at two lanes. A refit lane
+starts a track only with a credit, and so does the record reader, so a long
+stall on res_ready stops the lanes at their next slot with nothing lost. A
+credit returns 12 cycles after it was taken when res_ready is high, so the
+rate of LANES / 4 words a cycle needs 3 x LANES credits, and the depth leaves
+as many again plus four. At two lanes a FIFO of five words drops pass two to
+0.417 tracks a cycle in the sustained workload, and six keep 0.501.
 
 Clocks, resets and modes
 ------------------------
@@ -527,7 +559,11 @@ Clock gating
 Clock gates (ICG cells behind ``vrf_clock_gate``, test enable on scan_en)
 cover each lane, each refit lane, the solver, the accumulator pipeline and the
 register bank. Every gate's enable includes its domain's synchronized reset,
-so the synchronous reset reaches the flops behind it. The memories' clock
+so the synchronous reset reaches the flops behind it. Storage without a reset
+has a gate for each word, which opens only for a write of that word: each of
+the 64 seed slots of the two seed banks, and each of the 11 entries of the
+output FIFO's store at two lanes. These gates replace an enable multiplexer
+at every flop. The memories' clock
 pins are not gated in this version. Their abstracts charge every edge at a
 clock pin, whether the memory is enabled or not, so a gate in front of a
 clock pin that opens only for an access would save power. The drop meets its
@@ -542,6 +578,12 @@ chain 15 alone, so no chain crosses a clock. Scan flops are swapped in after
 the floorplan and stitched by location after the first global placement. No
 chain ends on a synchronizer's first stage. The memories' chip enables are
 forced low while scan_en is high.
+
+The clock gates' test enable is scan_en, which opens them while the chains
+shift. The shift-mode constraints hold the scan flops' SE pins at 1 and the
+memories' enable pins at 0, and leave the gates' test enable free. With
+scan_en itself held at 1, the timer would pass no clock edge through the
+gates, and the 6,720 registers behind them would not be timed in that mode.
 
 Memories
 --------
@@ -585,6 +627,11 @@ keeps the core origin on the row grid and on the M4 tracks, so that macros
 placed on whole rows keep their pins on track. The outline is fixed at RTL
 freeze. The data flow runs west to east, so the regions are columns in that
 order.
+
+After RTL freeze the drain copy added 544 flops, which would have started
+placement at 55.5%. The clock gates of the seed slots and of the output FIFO
+entries, and the FIFO depth of 12 words, took back more than that, and the
+two-lane netlist fills the frozen outline to 53.8% at the start of placement.
 
 ==============  ==========================================================================
 Region          Contents
