@@ -23,7 +23,7 @@ proc clock_port {net} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -63,7 +63,7 @@ proc feeds_one_flop {flop} {
     if {[regexp {^(DFF|SDFH)} $master]} {
       return [expr {[[$load getMTerm] getName] eq "D"}]
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
       return 0
     }
     set net [[[$load getInst] findITerm Y] getNet]

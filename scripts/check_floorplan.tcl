@@ -224,7 +224,7 @@ report [expr {[llength $macros] == 10 && [llength $macro_faults] == 0}] \
 # SCAN CHAINS
 # Each chain is followed from scan_in[i] through buffers and inverters, flop by flop, to scan_out[i].
 proc buffering {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 proc next_stage {net} {
