@@ -53,7 +53,8 @@ signoff: views
 	exit $$status
 
 # PICTURE
-# The small picture of the final layout that the README shows, made from the final DEF
+# The small picture of the final layout that the README shows, made from the final DEF: memories by function,
+# the keep-out and the placed cells, without wires
 picture: $(FLOW_DIR)/final.def
-	LAYOUT_DEF=$< LAYOUT_IMAGE=runs/layout.png LAYOUT_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit -no_splash flow/route_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1
+	LAYOUT_DEF=$< LAYOUT_IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash -threads 4 flow/readme_picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1

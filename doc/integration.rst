@@ -1,10 +1,65 @@
 Luckau-VRF integration notes
 ============================
 
-The block is delivered as one hard macro, ``vrf``, with its GDS, LEF, a
-Liberty view for each corner, the final netlist, SPEF and the SDC of each
-mode. ``make views`` writes them into ``build/flow/views``. This note gives
-what the chip must provide around the macro.
+The block is delivered as one hard macro, ``vrf``, of 238.68 x 119.34 um.
+These notes give the views that chip integration receives and what the chip
+must provide around the macro. The ports and registers are described in the
+Luckau-VRF interface description, and the design in the Luckau-VRF
+specification.
+
+Views
+-----
+
+``make views`` builds every view from the routed layout into
+``build/flow/views``. Each corner's parasitics and timing model are written in
+a layout session of their own, with only that corner's libraries loaded, so
+that the fast model never takes the slow corner's delays.
+
+=====================  ============  ========================================================
+File                   Corner, mode  How it is made
+=====================  ============  ========================================================
+``vrf.gds``            none          the router's GDS merged with the platform's cell layouts
+``vrf.lef``            none          abstract of the routed layout, occupied layers bloated
+``vrf.v``              none          final netlist, without fill, tap and decap cells
+``vrf_func.sdc``       func          the functional constraints, clocks propagated, written
+                                     after the tree so that the port budgets name their
+                                     reference registers
+``vrf_shift.sdc``      shift         the shift-mode constraints, written the same way
+``vrf_slow.spef``      SS            extraction of the routed wires with the platform's rules
+``vrf_fast.spef``      FF            the same extraction, read with the fast libraries
+``vrf_slow.lib``       SS, func      timing model of the block from the slow corner's
+                                     libraries and SPEF, from the functional constraints
+                                     without the driving cells
+``vrf_fast.lib``       FF, func      the same at the fast corner
+=====================  ============  ========================================================
+
+The timing models are written from constraints without ``set_driving_cell``,
+so that no arc carries the chip's port buffer. The memories have a typical
+view only, so every path through them in the models rests on that view.
+
+Pins
+----
+
+=================  ======  =====  ====================================================
+Interface          Edge    Layer  Timing at the pins
+=================  ======  =====  ====================================================
+track input        west    M4     0.4 ns outside the block, of the 1.0 ns clk period,
+                                  between the two west tables
+result output      east    M4     0.5 ns outside the block, below the monitor keep-out
+AXI4-Lite          south   M5     1.0 ns outside the block, of the 2.0 ns aclk period,
+                                  in the middle half of the edge
+scan               south   M5     2.0 ns outside the block in shift mode, on the
+                                  chain's clock
+clocks and resets  south   M5     rst_n, clk, aclk and aresetn side by side at the
+                                  centre of the edge
+supply             top     M8,    VDD and VSS straps
+                           M9
+=================  ======  =====  ====================================================
+
+Port budgets count from the mean clock arrival at the block's registers, as
+the Liberty view gives it. Each input port drives one buffer inside the
+block, and each output is driven by one buffer. The budgets were checked
+with a BUFx4_ASAP7_75t_L driving each input and 10 fF on each output.
 
 Clocks
 ------
@@ -19,7 +74,6 @@ Clocks
   the macro and the Liberty view does not show them.
 - The trees of the two clocks are balanced to about the same insertion
   delay, so the chip can drive both pins from one level of its tree.
-- In shift mode both clocks run at 100 MHz and scan_en is high.
 
 Resets
 ------
@@ -27,34 +81,53 @@ Resets
 rst_n and aresetn are asserted asynchronously and released inside the block
 through two flops of their own domain. Their minimum lengths are 16 clk
 cycles and 8 aclk cycles, with both clocks running (Luckau-VRF interface
-description, section Resets). Either may be asserted alone.
+description, section Resets). Either may be asserted alone, and each port
+accepts a transfer in the first cycle after its reset has ended.
 
-Ports
------
+Shift mode
+----------
 
-=================  ======  =========================================================
-Interface          Edge    Timing at the pins
-=================  ======  =========================================================
-track input        west    0.4 ns outside the block, of the 1.0 ns clk period
-result output      east    0.5 ns outside the block, below the monitor keep-out
-AXI4-Lite          south   1.0 ns outside the block, of the 2.0 ns aclk period
-scan               south   2.0 ns outside the block in shift mode, on the chain's clock
-clocks and resets  south   centre of the edge
-=================  ======  =========================================================
-
-Port budgets count from the mean clock arrival at the block's registers, as
-the Liberty view gives it. Each input port drives one buffer inside the
-block, and each output is driven by one buffer.
+- Both clocks run at 100 MHz, and scan_en is held high for the whole shift.
+- There are 16 chains. Chains 0 to 14 are clocked by clk and chain 15 by
+  aclk, so no chain crosses a clock. Each chain runs from scan_in[n] to
+  scan_out[n], and both pins of a chain are on the south edge.
+- The scan flops have an inverting output only, so every stage inverts the
+  bit that it shifts. A pattern must allow for the inversions of its chain.
+- scan_en opens every clock gate and holds the memories' chip enables low
+  while it is high, so the memories keep their contents during a shift.
+- The ``vrf_shift.sdc`` view holds the scan flops' SE pins at 1 and the
+  memories' enable pins at 0, and leaves the gates' test enable free, so that
+  every register behind a gate is timed in that mode.
 
 Supply and keep-out
 -------------------
 
-- The block's supply pins are the VDD and VSS straps on M8 and M9. The
-  chip's grid connects to them from above. Signals inside the block use M1
-  to M7 only.
-- The drop budget of the block assumes bumps on the M9 straps at a 40 um
-  pitch for each rail. The chip's own drop adds to the block's, so the
-  chip's share of the 3% limit is what the block's sign-off leaves.
-- The 20 x 20 um area at the northeast corner of the macro holds no cells,
-  no signal routing and no grid below M8. It is left for the chip's process
-  and thermal monitor.
+- The block's supply pins are its VDD and VSS straps on M8 (0.544 um wide,
+  3.6 um pitch) and M9 (1.6 um wide, each rail every 20 um, VDD from
+  x = 17.16 um and VSS 10 um east of each VDD strap).
+  The chip's grid connects to the M9 straps from above. Signals inside the
+  block use M2 to M7 only.
+- The drop was analysed with the chip's bumps as source points on the M9
+  straps: for VDD at x = 17.16, 57.16, 97.16, 137.16, 177.16 and 217.16 um,
+  for VSS at x = 27.16, 67.16, 107.16, 147.16, 187.16 and 227.16 um, each in
+  rows at y = 20, 60 and 100 um of the macro. A chip whose bumps lie
+  elsewhere must repeat the analysis. The chip's own drop adds to the
+  block's, so the chip's share of the 3% limit is what the block leaves.
+- The 20 x 20 um area at the northeast corner of the macro holds no cells, no
+  signal routing and no grid below M8. The layout has a hard placement
+  blockage there and routing blockages on M1 to M7, which the LEF carries as
+  obstructions. The area is left for the chip's process and thermal monitor.
+
+Figures that rest on typical-only memory views
+----------------------------------------------
+
+The ten memories are the platform's abstract macros, with one typical
+Liberty view each, derated by 10% at both corners. The following figures
+therefore rest on that view and are estimates:
+
+- the setup and hold slack of every path that starts or ends at a memory,
+  in both timing models too,
+- the block's power on the workload, of which the memories take the larger
+  part, and the static drop, which is computed from that power and from the
+  requirement's 3 mW for each 256-word memory and 1.5 mW for each smaller one
+  at full rate.

@@ -15,8 +15,8 @@ switch $::env(VIEW_PART) {
     write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
     source constraints/func.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views/$design.sdc
-    set source [open $views/$design.sdc]
+    write_sdc -no_timestamp $views/${design}_func.sdc
+    set source [open $views/${design}_func.sdc]
     set model [open $::env(RESULTS_DIR)/6_final_model.sdc w]
     while {[gets $source line] >= 0} {
       if {![string match set_driving_cell* $line]} {
@@ -25,6 +25,13 @@ switch $::env(VIEW_PART) {
     }
     close $source
     close $model
+  }
+  shift {
+    # CONSTRAINTS OF THE SHIFT MODE
+    # A session of its own, since the two modes' constraints can't be loaded together
+    source constraints/shift.sdc
+    set_propagated_clock [all_clocks]
+    write_sdc -no_timestamp $views/${design}_shift.sdc
   }
   slow - fast {
     # PARASITICS AND TIMING MODEL OF ONE CORNER
