@@ -5,6 +5,8 @@ include Makefile.checks
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
 SIGNOFF_THREADS ?= 8
+# --record or --release for the whole run of make signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: all bench mutants netlist-placed equiv early ci signoff picture
 
@@ -49,7 +51,7 @@ ci:
 signoff: views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # PICTURE
