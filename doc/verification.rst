@@ -70,8 +70,8 @@ AXI responses                               Each response is OKAY or SLVERR as t
                                             it, is held until accepted, and answers an open transfer.
 Registers                                   Reset values, read-back, unused bits, EVENTS, DROPPED, DISCARDED and
                                             STATUS against the model when the block is quiet.
-Idle                                        STATUS.idle is 0 while an event is open or more results are
-                                            outstanding than the output FIFO holds.
+Idle                                        A read of STATUS that returns idle = 1 finds no event open and no
+                                            result still to come.
 First access                                A transfer offered in the first cycle after a reset is accepted
                                             within 8 aclk cycles.
 Unknown values                              No ready or valid output is unknown after reset (four-state
@@ -80,7 +80,8 @@ Parity timing                               An event offered twice to the idle b
                                             gives each result word the same number of cycles after its last
                                             word both times.
 Throughput                                  Both figures of the section Throughput figures are at least
-                                            LANES / 4.
+                                            LANES / 4, and the event period is at most 25 cycles times 28
+                                            crossings at two lanes or 24 at three or four.
 Progress                                    Every wait has its own limit, and a watchdog ends a run after
                                             200,000 cycles.
 ==========================================  ==================================================================
@@ -98,12 +99,13 @@ review findings are those of the Luckau-VRF design review.
 ================  =========================================================  ================================================  ================
 Run               Drives                                                     Checks beyond the result words                    Covers
 ================  =========================================================  ================================================  ================
-workload          Six back-to-back events of 32 candidates and 256           Prints both throughput figures and the window     R9, power
-                  physical tracks over all 256 bins, trk_valid and           of the events (``workload_start_ns`` and
-                  res_ready high                                             ``workload_end_ns``), fails below LANES / 4
-one_vertex        Events with every track on one vertex at the full lane     Counters and status at the end                    R3
-                  rate (slots 0 and 31 among them), tracks i and i + p on
-                  one vertex for p of 2 to 8, and the same with gaps of
+workload          Eight back-to-back events of 32 candidates and 256         Prints both throughput figures, the event         R9, C7, power
+                  physical tracks over all 256 bins, trk_valid and           period and the window of the events
+                  res_ready high                                             (``workload_start_ns`` and ``workload_end_ns``),
+                                                                             fails below LANES / 4 or above the period bar
+one_vertex        Events with every track on one vertex at the full lane     Prints the one-vertex events' tracks per cycle    R3
+                  rate (slots 0 and 31 among them), tracks i and i + p on    in both passes and the results compared, fails
+                  one vertex for p of 2 to 8, and the same with gaps of      below LANES / 4, counters and status at the end
                   one to five cycles, back to back
 stalls            Six events with res_ready low for 4 to 60 cycles at        Hold of res_valid and res_data                    R4
                   random, through tracks and records
@@ -128,7 +130,8 @@ registers         Table load and read-back, staging register, partial        SLV
                   strobes, unmapped and read-only offsets, unused bits,      tables and beamline unchanged after refused
                   write and read in one cycle, address and data apart,       accesses, STATUS.event open, idle only after the
                   slow bready and rready, accesses while not idle,           last record, CLEAR during discards
-                  CTRL.enable cleared inside an event
+                  CTRL.enable cleared inside an event, 24 events without     STATUS.idle polled from a random cycle after
+                  tracks with CTRL.enable cleared during the solve           each event without tracks (C9)
 random            Random and saturating table contents and beamline,         Counters and status at the end                    R2, R4
                   events with random fields, repeated and late candidates,
                   words before ``first``, up to 260 tracks, random gaps,
@@ -206,26 +209,30 @@ Mutants
 -------
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in the
-control logic. The runs catch 26 and 19 of them. No input at the ports can
-show the survivors.
+control logic. In the closing run (commit 82c4948) the runs catch 27 and 19
+of them, one more of the 30 was proved equivalent and one was set aside by
+sign-off's rule for memory pins. No input at the ports can show the
+survivors.
 
 ============  ===============================================  ================================================================
 Mutant        Change                                           Why no run can catch it
 ============  ===============================================  ================================================================
 18            The reset clears the candidate mask of parity    The first word of the next event of parity 1 writes that mask,
               0 twice and leaves that of parity 1              and nothing reads it before.
-22            Bit 1 of lane 0's ``address_last`` is inverted   The register is loaded with valid[8] and read with valid[12]. The
+26            Bit 1 of lane 0's ``address_last`` is inverted   The register is loaded with valid[8] and read with valid[12]. The
               at its input                                     three edges between, on a clock that valid[9] to valid[11] keep
                                                                running, invert it back.
-24            Bit 2 of b1's sum is inverted at the             A comparison with -2^19 does not depend on the bits below bit
+28            Bit 2 of b1's sum is inverted at the             A comparison with -2^19 does not depend on the bits below bit
               comparison with the lower bound                  19.
-28            Bit 13 of lane 1's ``m01`` is inverted at its    The register is loaded with valid[10] and read with valid[12]. The
-              output                                           held edge between inverts it back.
 91 (control)  The solver's valid chain is not reset            The vertices in flight leave the pipeline within ten cycles of
                                                                the release, before CTRL.enable, which the reset clears, can be
                                                                set again and a new solve start. Their writes go to the vertex
                                                                memory, which the next solve overwrites before any read.
 ============  ===============================================  ================================================================
+
+Mutant numbers follow the draw, which moves with the RTL. Survivors 26 and
+28 are those numbered 22 and 24 in sign-off 2, and its survivor 28, an
+inverted bit of lane 1's ``m01``, was not drawn this time.
 
 The framing run's parity timing catches mutant 21, a drain timer of parity 1
 that is two cycles longer than that of parity 0.

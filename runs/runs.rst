@@ -17,4 +17,6 @@ scan hold fix (de82d20)       final      +17.2     0         +13.8      0       
 sign-off 1 (de82d20)          sign-off   +25.1     0         +12.7      0         568  -       9,375      signoff_first_run.rst
 sign-off 2 (1e64422)          sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
 clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
+drain copy, no gates (none)   final      +31.0     0         +11.2      0         -    67,230  9,739      closing_run.rst
+closing run (82c4948)         sign-off   +34.1     0         +12.4      0         0    63,877  9,367      closing_run.rst
 ============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
