@@ -583,7 +583,8 @@ The clock gates' test enable is scan_en, which opens them while the chains
 shift. The shift-mode constraints hold the scan flops' SE pins at 1 and the
 memories' enable pins at 0, and leave the gates' test enable free. With
 scan_en itself held at 1, the timer would pass no clock edge through the
-gates, and the 6,720 registers behind them would not be timed in that mode.
+gates, and the 8,448 registers behind the 82 gates would not be timed in that
+mode.
 
 Memories
 --------
