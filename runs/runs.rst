@@ -19,4 +19,5 @@ sign-off 2 (1e64422)          sign-off   +31.2     0         +14.2      0       
 clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
 drain copy, no gates (none)   final      +31.0     0         +11.2      0         -    67,230  9,739      closing_run.rst
 closing run (82c4948)         sign-off   +34.1     0         +12.4      0         0    63,877  9,367      closing_run.rst
+release 1.0 (df3df65)         sign-off   +34.1     0         +12.4      0         0    63,877  9,367      release_1_0.rst
 ============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
