@@ -43,8 +43,8 @@ One-vertex netlist run            bit-exact at the full lane rate       5 events
 Cells after synthesis             about 50,000, at most 100,000         55,235
 Starting utilization, outline     54%, fixed outline                    53.8%, 238.68 x 119.34 um
 SLVT share                        at most 25%                           0%
-Static IR drop                    at most 3% each rail                  2.42% (estimate)
-Power, workload at TT             none                                  69.9 mW (estimate)
+Static IR drop                    at most 3% each rail                  2.42% over the whole run (estimate)
+Power, workload at TT             none                                  69.9 mW over the whole run (estimate)
 Vertex-sum loop slack             reported at SS and FF                 setup +59.5 ps at SS, hold +109.7 ps at SS
                                                                         and +49.6 ps at FF
 DRC, LVS                          clean                                 clean
@@ -73,3 +73,13 @@ Not checked
   two-lane build, and no four-lane layout was made.
 - Three mutants over all modules and one in control logic survive the bench,
   for the reasons given in the verification plan.
+
+Power and drop in the workload window
+-------------------------------------
+
+The power and drop above were averaged over the whole workload run, of
+which the eight back-to-back events at the full lane rate take only the last
+6,078 of 21,697 ns. Sign-off's power and ir checks on the release 1.0 layout
+over that window alone gave 81.8 mW and a drop of 2.40% on VDD and 2.58% on
+VSS (``runs/power_baseline.rst``). Both rails stay within the 3% limit, so
+release 1.0 also meets its drop limit at full-rate activity.

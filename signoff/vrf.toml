@@ -68,6 +68,10 @@ reason = "asserted asynchronously at its pin and released through the two-flop s
 # freeze (238.68 x 119.34 um): VDD straps stand at x = 17.16 + 20k um, VSS straps at 27.16 + 20k um,
 # and both rails have bump rows at y = 20, 60 and 100 um.
 [power]
+# Power and drop are judged at the full lane rate: from the first to the last cycle of the eight back-to-back
+# events that the workload prints as FIGUREs, and not over the table loading that comes before them.
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 sources.VDD = [
   ["M9", 17.16, 20.0], ["M9", 57.16, 20.0], ["M9", 97.16, 20.0], ["M9", 137.16, 20.0], ["M9", 177.16, 20.0], ["M9", 217.16, 20.0],
   ["M9", 17.16, 60.0], ["M9", 57.16, 60.0], ["M9", 97.16, 60.0], ["M9", 137.16, 60.0], ["M9", 177.16, 60.0], ["M9", 217.16, 60.0],
