@@ -157,6 +157,10 @@ Integration
   two pins.
 - In shift mode both clocks run at 100 MHz with scan_en high. Chain 15 is
   clocked by aclk, chains 0 to 14 by clk.
+- The block has 96 clock gates on clk, 82 in front of registers and 14 in
+  front of the memory clock pins. In func a memory's clock pulses only in a
+  cycle with an access. While scan_en is high the memories get no clock and
+  hold their contents, so a scan test leaves them as they were.
 - The supply pins are the M8 and M9 straps. The 20 x 20 um area at the
   northeast corner is left for the chip's process and thermal monitor, with
   no cells or signal routing inside the block.

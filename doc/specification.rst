@@ -556,18 +556,35 @@ reset has ended.
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates (ICG cells behind ``vrf_clock_gate``, test enable on scan_en)
-cover each lane, each refit lane, the solver, the accumulator pipeline and the
-register bank. Every gate's enable includes its domain's synchronized reset,
-so the synchronous reset reaches the flops behind it. Storage without a reset
+Register clock gates (ICG cells behind ``vrf_clock_gate``, test enable on
+scan_en) cover each lane, each refit lane, the solver, the accumulator
+pipeline and the register bank. Every register gate's enable includes its
+domain's synchronized reset, so the synchronous reset reaches the flops
+behind it. Storage without a reset
 has a gate for each word, which opens only for a write of that word: each of
 the 64 seed slots of the two seed banks, and each of the 11 entries of the
 output FIFO's store at two lanes. These gates replace an enable multiplexer
-at every flop. The memories' clock
-pins are not gated in this version. Their abstracts charge every edge at a
-clock pin, whether the memory is enabled or not, so a gate in front of a
-clock pin that opens only for an access would save power. The drop meets its
-limit without such gates.
+at every flop.
+
+Each of the 14 memory clock pins has a gate of its own in its memory
+wrapper: the clock pin of each single-port memory, and the read and the
+write clock of each sum bank. The memories' abstracts charge 2.69 pJ for
+every clock pulse whether the memory is enabled or not, and in the workload
+window each memory is accessed in 34% to 42% of the cycles. A memory gate's
+enable is the access that the wrapper already decodes (the chip enable of a
+single-port memory, the read or the write enable of a bank port), which is
+low while scan_en is high. Its test enable is tied low, so the memories get
+no clock in shift. The memory keeps its own enable pins. The gate drives the
+25 fF clock pin alone, so it is the x4 cell (about 80 ps of slew at SS,
+where the x1 cell would give about 300 ps against the memories' 227 ps
+limit). In simulation each wrapper compares, at every falling clock edge,
+the rising edges of its gated clock in that cycle with the enable sampled at
+the cycle's rising edge, and fails on a pulse without an access or an access
+without a pulse. The project's memory clock check counts the pulses at the
+memory pins against the accesses over the workload window.
+
+The block has 96 clock gates: 82 in front of 8,448 registers and 14 in
+front of the memory clock pins.
 
 Modes and scan
 ~~~~~~~~~~~~~~
@@ -579,12 +596,14 @@ the floorplan and stitched by location after the first global placement. No
 chain ends on a synchronizer's first stage. The memories' chip enables are
 forced low while scan_en is high.
 
-The clock gates' test enable is scan_en, which opens them while the chains
-shift. The shift-mode constraints hold the scan flops' SE pins at 1 and the
+The register gates' test enable is scan_en, which opens them while the
+chains shift. The shift-mode constraints hold the scan flops' SE pins at 1 and the
 memories' enable pins at 0, and leave the gates' test enable free. With
 scan_en itself held at 1, the timer would pass no clock edge through the
-gates, and the 8,448 registers behind the 82 gates would not be timed in that
-mode.
+gates, and the 8,448 registers behind the 82 register gates would not be
+timed in that mode. The memory gates' enables come from logic that scan_en
+drives, not from a constant, so the timer still reaches every memory clock
+pin in shift, although the memories get no pulse there.
 
 Memories
 --------
