@@ -1,7 +1,8 @@
-# MEMORY CLOCK PINS
-# The tree builder would put the ten memories on a tree of their own, clocked well before the registers.
-# Their clock pins (clk, rclk, wclk) come off the clock here and get leaf buffers of the register tree
-# once it is built.
+# MEMORY CLOCK GATES
+# Each memory clock pin (clk, rclk, wclk) is driven by a gate of its own next to the pin. The gates stay on
+# the clock as nodes of the register tree: the tree builder balances the memory pin behind each gate,
+# the gate's delay included, against the registers. On their own pins the memories would get a tree of
+# their own, clocked well before the registers.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
@@ -9,12 +10,23 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![regexp {^[rw]?clk$} $pin]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL"} {
       error "Clock tree: [$inst getName]/$pin is not connected"
     }
-    lappend ::memory_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [$gated_net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "Clock tree: [$inst getName]/$pin is not driven by a clock gate"
+    }
+    if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+      error "Clock tree: [$gate getName]/CLK is not connected"
+    }
+    lappend ::memory_clock_pins [list [$inst getName] $pin [$gate getName]]
   }
 }
-puts "Clock tree: [llength $::memory_clock_pins] memory clock pins taken off the clock"
+puts "Clock tree: [llength $::memory_clock_pins] memory clock pins behind their gates"

@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export POST_TAPCELL_TCL = flow/memory_gates.tcl
 export PDN_TCL = flow/pdn.tcl
 
 # PLACEMENT
