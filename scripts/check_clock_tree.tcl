@@ -51,7 +51,27 @@ proc clock_network {drivers} {
 # A register or memory clock pin that no edge reaches is left out of all timing in this mode, as happens
 # behind a clock gate whose test enable is held at 1 by case analysis. Such a gate still passes the
 # falling edge, and every register and memory of the block triggers on the rising one.
+# The write clocks of the two-port memories are not register clock pins to the timer, so every clock pin
+# of a memory is added by name.
+set memory_pins {}
+foreach cell [get_cells *] {
+  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} {
+      lappend memory_pins $pin
+    }
+  }
+}
 set clock_pins [all_registers -edge_triggered -clock_pins]
+set listed [dict create]
+foreach pin $clock_pins {
+  dict set listed [get_full_name $pin] 1
+}
+foreach pin $memory_pins {
+  if {![dict exists $listed [get_full_name $pin]]} {
+    lappend clock_pins $pin
+  }
+}
 set unclocked {}
 foreach pin $clock_pins {
   set arrival [get_property $pin arrival_max_rise]
@@ -62,6 +82,48 @@ foreach pin $clock_pins {
 judge [expr {[llength $clock_pins] > 0 && [llength $unclocked] == 0}] [format \
   "%d of %d register and memory clock pins without a clock arrival in %s at %s%s" [llength $unclocked] \
   [llength $clock_pins] $mode $corner [expr {[llength $unclocked] ? ", such as [join [lrange $unclocked 0 2] {, }]" : ""}]]
+
+# MEMORY CLOCK PINS
+# Each memory clock pin has a gate of its own. The memories' Liberty tables end at 227 ps of clock slew,
+# so the slew at every memory clock pin is held to that at both corners, and the enable setup at each
+# gate is reported.
+set memory_slew_limit 227.0
+judge [expr {[llength $memory_pins] > 0}] "[llength $memory_pins] memory clock pins in $mode at $corner"
+foreach pin $memory_pins {
+  set slews [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set driver_cell [expr {$driver eq "" ? "" : [get_cells -of_objects $driver]}]
+  set driver_name [expr {$driver eq "" ? "no driver" : "[get_full_name $driver_cell] ([get_property $driver_cell ref_name])"}]
+  if {[llength [lmap slew $slews { expr {[string is double -strict $slew] && abs($slew) < 1e20 ? $slew : [continue]} }]] != 2} {
+    judge 0 "memory clock pin [get_full_name $pin] has no slew in $mode at $corner"
+    continue
+  }
+  set slew [tcl::mathfunc::max {*}$slews]
+  judge [expr {$slew <= $memory_slew_limit}] [format "memory clock pin %s: slew %.1f ps in %s at %s, limit %.0f ps, driven by %s" \
+    [get_full_name $pin] $slew $mode $corner $memory_slew_limit $driver_name]
+  if {$driver eq "" || ![string match ICG* [get_property $driver_cell ref_name]]} continue
+  set enable [get_pins -of_objects $driver_cell -filter "lib_pin_name == ENA"]
+  set paths [find_timing_paths -to $enable -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    say "memory gate [get_full_name $driver_cell]: no timed enable path in $mode at $corner"
+    continue
+  }
+  say [format "memory gate %s: enable setup slack %.1f ps in %s at %s, from %s" [get_full_name $driver_cell] \
+    [get_property [lindex $paths 0] slack] $mode $corner [get_full_name [get_property [lindex $paths 0] startpoint]]]
+}
+
+# Worst hold into each memory's data, address and enable pins, which now capture behind the gate
+foreach macro [lsort -unique [lmap pin $memory_pins { get_full_name [get_cells -of_objects $pin] }]] {
+  set inputs [get_pins -quiet -of_objects [get_cells $macro] -filter "direction == input"]
+  set inputs [lmap pin $inputs { expr {[regexp {^[rw]?clk$} [get_property $pin lib_pin_name]] ? [continue] : $pin} }]
+  set paths [expr {[llength $inputs] ? [find_timing_paths -to $inputs -path_delay min -group_path_count 1] : {}}]
+  if {![llength $paths]} {
+    say "memory $macro: no timed hold path into its inputs in $mode at $corner"
+    continue
+  }
+  say [format "memory %s: input hold slack %.1f ps in %s at %s, at %s" $macro [get_property [lindex $paths 0] slack] \
+    $mode $corner [get_full_name [get_property [lindex $paths 0] endpoint]]]
+}
 
 # REGISTERS BEHIND THE CLOCK GATES
 set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
