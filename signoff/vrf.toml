@@ -82,3 +82,10 @@ sources.VSS = [
   ["M9", 27.16, 60.0], ["M9", 67.16, 60.0], ["M9", 107.16, 60.0], ["M9", 147.16, 60.0], ["M9", 187.16, 60.0], ["M9", 227.16, 60.0],
   ["M9", 27.16, 100.0], ["M9", 67.16, 100.0], ["M9", 107.16, 100.0], ["M9", 147.16, 100.0], ["M9", 187.16, 100.0], ["M9", 227.16, 100.0],
 ]
+
+# POWER AT FULL RATE
+# At most 0.85 x B, where B = 81.8 mW is the power of release 1.0 in the workload window, from sign-off's
+# power check alone on the release 1.0 layout (power baseline record of release 1.1).
+[[goal]]
+figure = "power_mw"
+max = 69.5
