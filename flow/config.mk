@@ -50,10 +50,13 @@ export POST_CTS_TCL = flow/clock_tree_finish.tcl
 export LAYOUT_SDC_FILE = constraints/layout.sdc
 
 # TIMING REPAIR
-# Hold is repaired with 15 ps in hand at both corners, for the few ps by which extracted wires and
-# sign-off's reading of the fast corner fall short of the estimates. The memory inputs need 50 ps of
-# hold each, and the floorplan leaves room for their buffers.
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 25 ps of slack on the layout's estimates. Without that margin, repair stopped at
+# zero and the sign-off slack came out between 24 and 34 ps from one layout to the next, as placement
+# moved the multiplier paths of the lanes and refit lanes. Hold is repaired with 15 ps in hand at both
+# corners, for the few ps by which extracted wires and sign-off's reading of the fast corner fall short
+# of the estimates. The memory inputs need 50 ps of hold each, and the floorplan leaves room for their
+# buffers.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN = 15
 
 # ROUTING
