@@ -4,7 +4,9 @@ Luckau-VRF design review
 The plan of the block was reviewed against the customer's requirements before
 any design work, by working concrete cases through it. A second reading of
 the plan added cases C1 to C6. A change after RTL freeze, the drain copy of
-the seeds, was reviewed in the same way and added C7 to C9. Each finding
+the seeds, was reviewed in the same way and added C7 to C9. The plan of
+release 1.1, the gates on the memory clock pins and power at full rate,
+added R12 to R15, and a review of that change added R16 to R20. Each finding
 below is fixed in the specification, and the table gives the test or run
 that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
@@ -147,3 +149,74 @@ Review of the drain copy
      - STATUS.idle now waits for pass two to send its last record, but no run could tell: a block whose idle ignored pass two passed every run, because the testbench accepted idle with up to 16 results still to come and polled in step with the records.
      - The testbench treats idle with any result still due as a failure, and polls from a random cycle after each of 24 events without tracks with CTRL.enable cleared during the solve.
      - Testbench: the registers run (the block without the pass-two term fails it in five of six seeds).
+
+Release 1.1
+-----------
+
+Cases R12 to R15 come from the plan of the release, which gates the 14
+memory clock pins and takes power and drop over the workload window. Cases
+R16 to R20 come from an independent review of the change, given only the
+specification and the change (the RTL of the wrappers and the gate, the
+grid script and the clock tree hooks). The review ran on an earlier version
+of the tree hooks, in which each memory gate was taken off the clock and hung
+on a leaf buffer chosen for its arrival. That version spread the memory pins
+from 73 ps before to 37 ps after the registers' mean at SS and pushed the
+latest port register to 32 ps from the mean. The gates are now nodes of the
+register tree, which brings the memory pins within 10 ps of the mean at SS,
+and the two findings on the leaf choice no longer apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R12
+     - high
+     - In the workload window the memory clock pins are about half of the power, and gating them at a duty of 0.34 to 0.42 saves about 24 mW. A goal set before the window baseline is measured may lie out of reach of gating alone.
+     - The release 1.0 layout is measured in the window first (B = 81.8 mW). The goal is power in the window at most 0.85 x B, and memory clock-pin power at most 0.45 of its own baseline (37.73 mW). Logic power is recovered at its cause where gating falls short.
+     - Sign-off's power check on the 1.0 layout in the window (power baseline record) and on the 1.1 layout, with the power by group and by memory; the goal in the sign-off configuration; the project's memory clock check.
+   * - R13
+     - high
+     - The 1.0 drop of 2.42% came from power averaged over the whole run, and a linear estimate for the window gave about 4%, above the 3% limit.
+     - The window drop on the 1.0 layout is measured first: 2.40% on VDD and 2.58% on VSS, within the limit, so the 1.0 grid is kept. Every macro supply stripe is joined; the facing stripes of the stacked sum banks were not.
+     - Sign-off's ir check on the 1.0 layout in the window and in the whole sign-off of 1.1; the drop map's peak and place in the run records; the layout tool's report without PSM-9101.
+   * - R14
+     - medium
+     - An x1 gate driving a 25 fF memory clock pin alone gives about 300 ps of slew at SS, above the memory's 227 ps limit, and delays the memory clock behind the gate.
+     - The memory gates are the x4 cell, placed beside the pin, and the tree builder balances the memory pin behind each gate against the registers.
+     - The project's clock check: slew at every memory clock pin at SS and FF on the final layout, limit 227 ps, and the enable setup at each memory gate.
+   * - R15
+     - medium
+     - A gate whose enable is held at 1, or whose scan_en term becomes an OR, clocks the memory every cycle without changing any result, so the locked testbench cannot see it.
+     - Each memory wrapper checks every cycle that its gated clock pulses exactly with an access; the project's memory clock check counts each memory clock pin's pulses in the window against its accesses.
+     - The memory clock check, seen to fail on a gate held open (tests/cases/memory_gate_open); sign-off's mutants.
+   * - R16
+     - medium
+     - The gate's clock pin sees the clock ahead of the memory pin, so each enable path has less time than the memory's own enable had at 1.0, and a missed enable setup would drop an access without any other error.
+     - The enable paths are timed at the gates in func as any gating check.
+     - The project's clock check reports the enable setup slack at each of the 14 gates at both corners in both modes; sign-off's slack check.
+   * - R17
+     - medium
+     - A later memory clock cuts into the 50 ps hold at the memory inputs.
+     - Hold is repaired at both corners as before.
+     - The project's clock check reports the worst input hold of each memory at SS and FF; sign-off's slack check.
+   * - R18
+     - medium
+     - The gate wrapper's generate blocks rename the 82 register gates' cells, so a pattern on the old names would stop matching without an error, and an unknown DRIVE would give the x1 cell.
+     - No script or constraint names a gate cell by path (all select ICG cells by their library cell). DRIVE other than 1 or 4 stops elaboration.
+     - Synthesis and the bench elaborate the wrapper; the clock check finds 96 gates.
+   * - R19
+     - medium
+     - The grid fix relies on the grid builder treating halos that meet exactly as not overlapping.
+     - Each bank's halo on a facing edge is half the measured gap, found from the placed banks.
+     - A probe of the floorplan found every supply stripe of the four banks under a via; the layout tool's final report no longer lists unjoined block pins; sign-off's grid and ir checks.
+   * - R20
+     - low
+     - The wrapper check compares the enable with the gated clock in each cycle, so it would miss a second pulse in one cycle, and in a sum bank an unknown value on one port skips the check of both ports.
+     - The memory clock check counts the pulses at the memory pins in every cycle of the workload and fails on more than one pulse in a cycle.
+     - The memory clock check; the wrapper check was seen to fail in tests/cases/memory_gate_open. A per-port unknown skip is left as it is and listed here.
+

@@ -93,11 +93,14 @@ Shift mode
   scan_out[n], and both pins of a chain are on the south edge.
 - The scan flops have an inverting output only, so every stage inverts the
   bit that it shifts. A pattern must allow for the inversions of its chain.
-- scan_en opens every clock gate and holds the memories' chip enables low
-  while it is high, so the memories keep their contents during a shift.
+- scan_en opens every register clock gate and holds the memories' chip
+  enables low while it is high, so the memories keep their contents during a
+  shift. The 14 memory clock gates stay closed then, and the memories get no
+  clock.
 - The ``vrf_shift.sdc`` view holds the scan flops' SE pins at 1 and the
   memories' enable pins at 0, and leaves the gates' test enable free, so that
-  every register behind a gate is timed in that mode.
+  every register behind a gate is timed in that mode. The memory gates'
+  enables are left free too, so the memory clock pins stay timed.
 
 Supply and keep-out
 -------------------
@@ -113,6 +116,9 @@ Supply and keep-out
   rows at y = 20, 60 and 100 um of the macro. A chip whose bumps lie
   elsewhere must repeat the analysis. The chip's own drop adds to the
   block's, so the chip's share of the 3% limit is what the block leaves.
+  Power and drop are taken over eight back-to-back events at the full lane
+  rate, the bench's workload window, which is the block's busiest sustained
+  activity.
 - The 20 x 20 um area at the northeast corner of the macro holds no cells, no
   signal routing and no grid below M8. The layout has a hard placement
   blockage there and routing blockages on M1 to M7, which the LEF carries as

@@ -630,9 +630,11 @@ models for all four. A read in the cycle of a write to the same word of a
 sum bank returns the old word.
 
 The abstracts charge 1.345 pJ on each clock edge of every memory clock pin,
-2.69 mW a pin at 1 GHz and 37.7 mW for the 14 pins. The drop analysis adds
-the specified 22.5 mW (3 mW for each 256-word memory, 1.5 mW for each smaller
-one), and the grid is sized for both.
+2.69 mW a pin at 1 GHz and 37.7 mW for the 14 pins when they are clocked in
+every cycle. With the memory clock gates, a pin pulses only in a cycle with
+an access. The drop analysis adds the specified 22.5 mW (3 mW for each
+256-word memory, 1.5 mW for each smaller one), and the grid is sized for
+both.
 
 Floorplan
 ---------

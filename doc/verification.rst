@@ -205,6 +205,34 @@ The products by t inside rl and rl2 do reach their bounds, but z0 - zs and
 z0 - vz are too small to bring rl or rl2 back inside its own range there, so
 their clamps cannot change a result.
 
+Memory clock gates
+------------------
+
+A memory clock gate that stays open, or that opens in a cycle without an
+access, clocks its memory with the memory's own enable low. The memory then
+does nothing, so no result changes and the bench cannot see it. Two checks
+outside the bench cover the gates.
+
+- Each memory wrapper samples its enables at every rising clock edge, notes
+  the rising edges of its gated clocks, and at the falling edge fails on a
+  pulse without an access or an access without a pulse. It runs in every
+  RTL simulation of the bench, in sign-off's runs too. In a sum bank an
+  unknown value on either port's enable skips the check of both ports in
+  that cycle.
+- The project's memory clock check (``make check-memory-clocks``) runs the
+  bench's workload on the RTL, counts the pulses at each of the 14 memory
+  clock pins and the accesses in each cycle of the workload window, and
+  fails on a pulse without an access, an access without a pulse or more than
+  one pulse in a cycle. It prices each pulse at the clock pin's energy in the
+  memory's Liberty (2.69 pJ) and fails if the memory clock pins draw more
+  than 0.45 of their release 1.0 power in the window (37.73 mW). The case
+  ``tests/cases/memory_gate_open``, whose table wrapper holds its gate open,
+  makes both checks fail.
+
+Both run on the RTL. The final netlist keeps the same gate cells with the
+same enables (equivalence), and sign-off's power check counts the pulses of
+the final netlist in its own workload run.
+
 Mutants
 -------
 
