@@ -36,10 +36,11 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/vrf.early -j $(SIGNOFF_THREADS)
 
 # CONTINUOUS INTEGRATION
-# Function with coverage and mutants, the flow through placement, the floorplan rules, equivalence of the placed
-# netlist with the RTL, and the constraints on the placed design
+# Function with coverage and mutants, the memory clock gates, the flow through placement, the floorplan rules,
+# equivalence of the placed netlist with the RTL, and the constraints on the placed design
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory check-memory-clocks
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv
