@@ -2,7 +2,9 @@
 # Each memory clock pin (clk, rclk, wclk) is driven by a gate of its own next to the pin. The gates stay on
 # the clock as nodes of the register tree: the tree builder balances the memory pin behind each gate,
 # the gate's delay included, against the registers. On their own pins the memories would get a tree of
-# their own, clocked well before the registers.
+# their own, clocked well before the registers. The stub from each gate to its pin is left untouched, or
+# the builder puts a buffer into it to balance, and the x4 gate, sized for the 25 fF pin, would drive
+# only that buffer.
 set block [ord::get_db_block]
 set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
@@ -27,6 +29,7 @@ foreach inst [$block getInsts] {
       error "Clock tree: [$gate getName]/CLK is not connected"
     }
     lappend ::memory_clock_pins [list [$inst getName] $pin [$gate getName]]
+    $gated_net setDoNotTouch 1
   }
 }
 puts "Clock tree: [llength $::memory_clock_pins] memory clock pins behind their gates"
