@@ -101,7 +101,18 @@ foreach pin $memory_pins {
   set slew [tcl::mathfunc::max {*}$slews]
   judge [expr {$slew <= $memory_slew_limit}] [format "memory clock pin %s: slew %.1f ps in %s at %s, limit %.0f ps, driven by %s" \
     [get_full_name $pin] $slew $mode $corner $memory_slew_limit $driver_name]
-  if {$driver eq "" || ![string match ICG* [get_property $driver_cell ref_name]]} continue
+  # The memory's gate, behind any buffers that the tree builder put in front of the pin
+  set gate $driver_cell
+  while {$gate ne "" && [regexp {^(BUF|INV|CKINV)} [get_property $gate ref_name]]} {
+    set input [lindex [get_pins -of_objects $gate -filter "direction == input"] 0]
+    set upstream [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
+    set gate [expr {$upstream eq "" ? "" : [get_cells -of_objects $upstream]}]
+  }
+  if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+    say "memory clock pin [get_full_name $pin]: no clock gate in front of it in $mode at $corner"
+    continue
+  }
+  set driver_cell $gate
   set enable [get_pins -of_objects $driver_cell -filter "lib_pin_name == ENA"]
   set paths [find_timing_paths -to $enable -path_delay max -group_path_count 1]
   if {![llength $paths]} {
