@@ -187,8 +187,8 @@ and the two findings on the leaf choice no longer apply.
    * - R14
      - medium
      - An x1 gate driving a 25 fF memory clock pin alone gives about 300 ps of slew at SS, above the memory's 227 ps limit, and delays the memory clock behind the gate.
-     - The memory gates are the x4 cell, placed beside the pin, and the tree builder balances the memory pin behind each gate against the registers.
-     - The project's clock check: slew at every memory clock pin at SS and FF on the final layout, limit 227 ps, and the enable setup at each memory gate.
+     - The memory gates are the x4 cell, placed beside the pin. The tree builder balances the memory pin behind each gate against the registers, and the stub from the gate to the pin is left untouched, so the gate drives the pin alone.
+     - The project's clock check: slew at every memory clock pin at SS and FF on the final layout, limit 227 ps (at most 77.7 ps at SS in the record run of release 1.1).
    * - R15
      - medium
      - A gate whose enable is held at 1, or whose scan_en term becomes an OR, clocks the memory every cycle without changing any result, so the locked testbench cannot see it.
@@ -198,12 +198,12 @@ and the two findings on the leaf choice no longer apply.
      - medium
      - The gate's clock pin sees the clock ahead of the memory pin, so each enable path has less time than the memory's own enable had at 1.0, and a missed enable setup would drop an access without any other error.
      - The enable paths are timed at the gates in func as any gating check.
-     - The project's clock check reports the enable setup slack at each of the 14 gates at both corners in both modes; sign-off's slack check.
+     - The project's clock check reports the enable setup slack at each of the 14 gates at both corners in both modes (worst +128.4 ps at SS, the gain table); sign-off's slack check.
    * - R17
      - medium
      - A later memory clock cuts into the 50 ps hold at the memory inputs.
      - Hold is repaired at both corners as before.
-     - The project's clock check reports the worst input hold of each memory at SS and FF; sign-off's slack check.
+     - The project's clock check reports the worst input hold of each memory at SS and FF (worst +17.9 ps at FF, sum bank 2); sign-off's slack check.
    * - R18
      - medium
      - The gate wrapper's generate blocks rename the 82 register gates' cells, so a pattern on the old names would stop matching without an error, and an unknown DRIVE would give the x1 cell.

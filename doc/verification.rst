@@ -237,14 +237,23 @@ Mutants
 -------
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 in the
-control logic. In the closing run (commit 82c4948) the runs catch 27 and 19
-of them, one more of the 30 was proved equivalent and one was set aside by
-sign-off's rule for memory pins. No input at the ports can show the
-survivors.
+control logic. In the record run of release 1.1 (commit ee5398b) the runs
+catch 26 and 19 of them, one more of the 30 was proved equivalent and one
+was set aside by sign-off's rule for memory pins (mutant 15, the enable of
+event buffer 0's clock gate stuck at 1, which clocks the memory in idle
+cycles). No input at the ports can show the survivors. In the closing run of
+release 1.0 (commit 82c4948) the runs caught 27 and 19. The gate wrapper's
+new text moved the draw, which now takes mutant 6 on a clock gate.
 
 ============  ===============================================  ================================================================
 Mutant        Change                                           Why no run can catch it
 ============  ===============================================  ================================================================
+6             The clock pin of the gate of seed slot 8 of      The slot's 16 flops then take the seed word at the falling edge
+              bank 1 sees clk inverted                         of the candidate's cycle, in which the gate's latch holds that
+                                                               cycle's enable, instead of at the next rising edge. They take
+                                                               the same word, and no slot is read within a cycle of its write,
+                                                               so in a simulation without delays no result changes. Only the
+                                                               half-cycle path into the slot shows it, which timing would fail.
 18            The reset clears the candidate mask of parity    The first word of the next event of parity 1 writes that mask,
               0 twice and leaves that of parity 1              and nothing reads it before.
 26            Bit 1 of lane 0's ``address_last`` is inverted   The register is loaded with valid[8] and read with valid[12]. The

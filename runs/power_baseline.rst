@@ -31,13 +31,13 @@ Figure (sign-off, TT)          Whole run (1.0)     Window (baseline)
 =============================  ==================  ==================
 Power                          69.9 mW             81.8 mW
 Memories                       61.5 mW             61.7 mW
-Memory clock pins (14)         37.7 mW             37.7 mW
+Memory clock pins (14)         37.69 mW            37.73 mW
 Logic                          8.4 mW              20.1 mW
 Sequential                     3.58 mW             8.18 mW
 Clock                          2.52 mW             4.11 mW
 Combinational                  2.29 mW             7.80 mW
 Leakage (memories included)    1.32 mW             1.32 mW
-Drop, VDD                      not recorded        2.40% (16.8 mV)
+Drop, VDD                      2.25% (15.7 mV)     2.40% (16.8 mV)
 Drop, VSS                      2.42% (17.0 mV)     2.58% (18.1 mV)
 =============================  ==================  ==================
 
@@ -45,10 +45,13 @@ Memory power is the Liberty power of the macros plus the locked
 ``power.macro_mw`` per instance (3.0 mW for each 256-word memory, 1.5 mW for
 the vertex memory and each sum bank, 22.5 mW in all), which does not depend
 on activity. Of the Liberty part, the internal power of the 14 clock pins is
-2.69 pJ a pulse, and every pin pulses in every cycle at 1.0, so it is the
-same in both windows: 37.73 mW (5.39 mW for each sum bank with two pins,
-2.69 to 2.70 mW for each single-port memory). The group figures are
-sign-off's; sequential, clock and combinational exclude the memories.
+2.69 pJ a pulse, and every pin pulses in every cycle at 1.0, so it is nearly
+the same over the whole run (37.69 mW) and in the window (37.73 mW, 5.39 mW
+for each sum bank with two pins and 2.69 to 2.70 mW for each single-port
+memory). The group figures are sign-off's. Sequential, clock and
+combinational exclude the memories. The whole-run drop of VDD comes from the
+same release run's ir check, which gave only the worse rail's figure in the
+release record.
 
 Largest logic units in the window
 ---------------------------------
