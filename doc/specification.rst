@@ -445,7 +445,9 @@ netlist of the two-lane build with the drain copy, 55,245 cells, with the
 lanes and refit lanes given as the mean of the two (their clock gates
 included). The wrappers' count holds the memory wrappers and the
 synchronizers, and each clock gate is counted in the unit that it serves.
-LANES is set after the first synthesis to the value whose count is
+The 14 memory clock gates of release 1.1 add one cell to each memory
+wrapper, and synthesis now gives 55,223 cells in all. LANES is set after the
+first synthesis to the value whose count is
 nearest 50,000.
 
 Lanes
