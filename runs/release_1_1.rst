@@ -27,6 +27,21 @@ Record run, ``SIGNOFF_FLAGS=--record``, commit ee5398b, 27 min 5 s::
 
 The record run wrote ``runs/signoff.csv``, which the release run compares.
 
+Release run, ``SIGNOFF_FLAGS=--release``, commit fb79d71, 24 min 3 s::
+
+    check_slvt_share: PASS, SLVT 0 of 63411 cells is 0.0%, limit 25%
+    check_clock_tree: PASS
+    check_accum_loop: PASS
+    check_scan_chains: PASS
+    check_x_start: PASS
+    check_memory_clocks: PASS
+    SIGNOFF PASS vrf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run also passed the lock check and the record check against
+``runs/signoff.csv``. Between the two commits only the run records, the
+README, the documents and the layout picture changed, and every figure of
+the release run equals the record run's. Release 1.1 is commit fb79d71.
+
 Two earlier whole sign-off runs led to this one, both listed in
 ``runs/runs.rst``:
 

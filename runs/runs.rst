@@ -23,4 +23,5 @@ release 1.0 (df3df65)         sign-off   +34.1     0         +12.4      0       
 memory gates (4075a04)        sign-off   +26.2     0         +11.1      0         0    63,162  9,309      release_1_1.rst
 buffered gate stubs (69db7f4) sign-off   +49.5     0         +13.2      0         0    63,740  9,361      release_1_1.rst
 record run 1.1 (ee5398b)      sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
+release 1.1 (fb79d71)         sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
 ============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
