@@ -42,6 +42,10 @@ The release run also passed the lock check and the record check against
 README, the documents and the layout picture changed, and every figure of
 the release run equals the record run's. Release 1.1 is commit fb79d71.
 
+CI (``.ci/run`` in a fresh clone of fb79d71, with an empty HOME) gave
+``ci: 6 passed, 0 failed`` in 7 min 54 s, and ``make check-cases`` showed
+every bad input failing its check, ``memory_gate_open`` included.
+
 Two earlier whole sign-off runs led to this one, both listed in
 ``runs/runs.rst``:
 
