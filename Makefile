@@ -1,6 +1,7 @@
 include tools/tools.mk
 include Makefile.flow
 include Makefile.checks
+include Makefile.eco
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
