@@ -359,7 +359,7 @@ foreach bit {0 1 2 3 4} {
   set after [lindex $best 2]
   set chain [dict get $chain_of $after]
   incr length($chain)
-  set name [lindex [lsort $added] $bit]
+  set name [string map {[ \\[ ] \\]} [lindex [lsort $added] $bit]]
   lappend flops [dict create name $name bit $bit x $x y $y master [[$feeder getMaster] getName] \
     clock [pin_net $feeder CLK] scan_enable [pin_net $after SE] after $after chain $chain]
 }
@@ -470,7 +470,7 @@ foreach cell $logic_cells {
     }
   }
 }
-foreach port [dict keys $outputs] {
+foreach port [concat [dict keys $outputs] [lmap bit {0 1 2 3 4} {string cat pivot_min_next\[$bit\]}]] {
   if {$port ni $new_nets} {
     fail "the ECO logic does not drive $port"
   }
@@ -558,6 +558,7 @@ global_route -start_incremental
 # Each starts on its feeder's site, and its chain is cut after the chosen flop.
 set new_insts {}
 proc new_net {name} {
+  set name [string map {[ _ ] {}} $name]
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     fail "net $name exists"
@@ -586,7 +587,7 @@ foreach flop $flops {
   set inst [new_inst [dict get $flop master] [dict get $flop name] [dict get $flop x] [dict get $flop y]]
   [$inst findITerm CLK] connect [dict get $flop clock]
   [$inst findITerm SE] connect [dict get $flop scan_enable]
-  set output [new_net "eco_pivot_min_qn\[[dict get $flop bit]\]"]
+  set output [new_net "eco_pivot_min_qn_[dict get $flop bit]"]
   [$inst findITerm QN] connect $output
   dict set flop_nets pivot_min_qn\[[dict get $flop bit]\] $output
 
@@ -603,6 +604,11 @@ foreach flop $flops {
 # LOGIC
 # Cells take the path of the unit whose registers they feed; the logic's own nets are new.
 set nets [dict merge $inputs $flop_nets]
+foreach flop $flops {
+  set net [new_net "eco_pivot_min_next_[dict get $flop bit]"]
+  [[$block findInst [dict get $flop name]] findITerm D] connect $net
+  dict set nets pivot_min_next\[[dict get $flop bit]\] $net
+}
 dict for {port target} $outputs {
   lassign $target inst pin
   set net [new_net "eco_pivot_min_$port"]
@@ -831,5 +837,11 @@ global_connect
 check_placement -verbose
 puts "ECO: [llength $new_insts] cells of the change, [llength $repair_insts] of repair,\
   $kept of [llength $fillers] fillers kept"
+
+set file [open $report_dir/new_cells.txt w]
+foreach inst [concat $new_insts $repair_insts] {
+  puts $file "[$inst getName] [[$inst getMaster] getName]"
+}
+close $file
 
 write_db $::env(RESULTS_DIR)/5_route.odb
