@@ -9,7 +9,7 @@ SIGNOFF_THREADS ?= 8
 # --record or --release for the whole run of make signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench mutants netlist-placed equiv early ci signoff picture
+.PHONY: all bench mutants netlist-placed equiv early ci signoff check-eco-margins picture
 
 all: place
 
@@ -37,10 +37,13 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/vrf.early -j $(SIGNOFF_THREADS)
 
 # CONTINUOUS INTEGRATION
-# Function with coverage and mutants, the memory clock gates, the flow through placement, the floorplan rules,
-# equivalence of the placed netlist with the RTL, and the constraints on the placed design
+# Function with coverage and mutants, the release 1.2 patch and its bench, the memory clock gates, the flow
+# through placement, the floorplan rules, equivalence of the placed netlist with the RTL, and the
+# constraints on the placed design
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/vrf_pivot_eco.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory check-memory-clocks
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-floorplan
@@ -48,13 +51,21 @@ ci:
 	$(MAKE) --no-print-directory early
 
 # SIGN-OFF
-# From a clean checkout to GDS and the hand-off views, then the project's own checks and the sign-off command.
-# Both run whatever the other gives, and the target fails if either failed.
-signoff: views
+# From a clean checkout to GDS and the hand-off views of release 1.1 and of the release 1.2 ECO, then the
+# project's own checks, the sign-off command on both designs, and the ECO's margins against release 1.1.
+# Each runs whatever the others give, and the target fails if any failed.
+signoff: views eco-views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-eco-margins || status=1; \
 	exit $$status
+
+# Margins of the ECO layout against release 1.1, from both sign-off reports and both loop checks
+check-eco-margins:
+	scripts/check_eco_margins $(SIGNOFF_DIR)/vrf/report.json $(SIGNOFF_DIR)/vrf_pivot_eco/report.json \
+	  build/checks/accum_loop build/checks/eco/accum_loop
 
 # PICTURE
 # The small picture of the final layout that the README shows, made from the final DEF: memories by function,

@@ -46,7 +46,11 @@ module x_start_tb;
     end
   end
 
+`ifdef NETLIST
+  vrf dut (
+`else
   vrf #(.LANES(`LANES)) dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .aclk          (aclk),
@@ -119,6 +123,14 @@ module x_start_tb;
     // RESULTS
     failures = 0;
     for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+`ifdef NETLIST
+      // In a netlist scan_out is the last flop of each chain, which has no reset.
+      if (names[output_index] == "scan_out") begin
+        $display("scan_out not judged in a netlist: unknown in %0d of %0d cycles", unknown_cycles[output_index],
+                 WATCHED_CYCLES);
+        continue;
+      end
+`endif
       if (unknown_cycles[output_index] == 0) begin
         $display("%s known in all %0d cycles", names[output_index], WATCHED_CYCLES);
       end
