@@ -76,6 +76,7 @@ Offset   Name        Access  Reset     Fields
 0x001C   CLEAR       WO      -         0 write 1 to clear EVENTS, DROPPED, DISCARDED and
                                        STATUS bits 2:1
 0x0020   ID          RO      -         0x56524600 + LANES
+0x0024   PIVOT_MIN   RW      8         4:0 n, pivot threshold 2^n (8 to 26)
 0x1000   PHI         RW      -         phi table, entry i at 0x1000 + 8i
 0x2000   WEIGHT      RW      -         weight table, entry i at 0x2000 + 8i
 0x3000   GAIN        RW      -         gain table, entry i at 0x3000 + 8i
@@ -87,6 +88,22 @@ event is open or in flight and the last result word of every accepted event,
 its last vertex record included, has been accepted at res_data. STATUS.event
 open is 1 from the acceptance of an event's first word to that of its last
 word.
+
+PIVOT_MIN was added in release 1.2. A pivot of the vertex solve below 2^n
+makes the solve fail. A write clamps its bits 4:0 to the range 8 to 26 and
+stores the result. The other bits are unused, so a write of 0x20 stores 8
+and one of 0x3F stores 26, and writes of 0, 7, 27 and 31 store 8, 8, 26 and
+26. Note that a write of 32 or more meant as a high threshold therefore
+gives a low one. A read returns the stored n, which is the value the solver
+uses. rst_n alone returns n to 8, so software writes PIVOT_MIN again after
+it, and aresetn alone leaves n as it is.
+
+Release 1.1 fixes the threshold at 256 and has no register at 0x0024: an
+access there gets SLVERR, as at any offset not in the table. At the reset
+value of 8, every track result and vertex record of release 1.2 equals that
+of release 1.1; only the register map differs. ID is the same in both, so
+software tells them apart by a read of 0x0024 while idle (OKAY in release
+1.2, SLVERR in release 1.1).
 
 A table entry is 64 bits. Its low word is at offset +0 and its high word at
 +4. A write of the low word is held in a staging register. A write of the
@@ -102,8 +119,9 @@ These accesses get SLVERR and have no effect (a read returns 0):
 - any offset not in the table above, a write to a read-only register, and a
   read of CLEAR;
 - a write whose strobes are not all set;
-- an access to PHI, WEIGHT, GAIN, BEAM_X or BEAM_Y while STATUS.idle is 0,
-  reads included, and a write of the staging register included.
+- an access to PHI, WEIGHT, GAIN, BEAM_X, BEAM_Y or PIVOT_MIN while
+  STATUS.idle is 0, reads included, and a write of the staging register
+  included.
 
 Requests that meet
 ------------------
@@ -117,7 +135,8 @@ Write of CTRL.enable to 0 during an event              The event and all accepte
                                                        trk_ready falls at the next event boundary.
 Write of CTRL.enable to 1 with events in flight        Accepted at once. New events open as parity
                                                        allows.
-Table or beamline access while not idle                SLVERR, no effect.
+Table, beamline or PIVOT_MIN access while not idle     SLVERR, no effect, also for a write in the
+                                                       cycle of an event's first word.
 Register read in the cycle of a hardware update        The read returns the value before the update.
 CLEAR in the cycle of a counter increment              The counter reads 0 afterwards (the increment is
                                                        lost).

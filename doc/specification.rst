@@ -69,10 +69,10 @@ CTRL.enable lets the input open events. While it is low, trk_ready is low
 between events. Clearing it during an event lets the input finish that event,
 and every accepted event is processed to its last record. STATUS.idle is 1
 when enable is low, no event is open or in flight, pass two has sent its
-last record and the output FIFO is empty. The tables and the
-beamline registers can be accessed only while STATUS.idle is 1. An access to
-them at any other time gets SLVERR and has no effect, so tables and beamline
-never change under an event.
+last record and the output FIFO is empty. The tables, the beamline
+registers and PIVOT_MIN can be accessed only while STATUS.idle is 1. An
+access to them at any other time gets SLVERR and has no effect, so tables,
+beamline and pivot threshold never change under an event.
 
 Shared-resource schedule
 ------------------------
@@ -344,8 +344,12 @@ The result (r1, k) stands for 1 / d = r1 * 2^-(16 + k). Dividing by d at a
 result scale of 2^q is written ``div(x, d, q, n)`` = sat(rnd(x * r1, 16 + k
 - q), n).
 
-The pivot threshold is 256. A pivot below it (negative and zero included)
-makes the solve fail, and no reciprocal is taken of it.
+The pivot threshold is 2^PIVOT_MIN.n, with the field in the range 8 to 26 and
+reset to 8. Release 1.1 has no PIVOT_MIN and fixes the threshold at 256, the
+value at reset. A pivot below the threshold (negative and zero included)
+makes the solve fail. The trigger's vertex-quality cut raises PIVOT_MIN.n
+between runs, so that a vertex of one or two soft tracks (small pivots and an
+offset dominated by noise) fails instead of correcting its tracks.
 
 Solve
 ~~~~~
@@ -354,14 +358,14 @@ For slot j, from the running sums:
 
 ::
 
-    D0   = M00                                   fail if D0 < 256
+    D0   = M00                                   fail if D0 < 2^PIVOT_MIN.n
     L10  = div(M01, D0, 14, 20)
     L20  = div(M02, D0, 14, 20)
-    D1   = sat(M11 - rnd(L10 * M01, 14), 28)     fail if D1 < 256
+    D1   = sat(M11 - rnd(L10 * M01, 14), 28)     fail if D1 < 2^PIVOT_MIN.n
     N21  = sat(M12 - rnd(L20 * M01, 14), 28)
     L21  = div(N21, D1, 14, 20)
     D2   = sat(M22 - rnd(L20 * M02, 14) - rnd(L21 * N21, 14), 28)
-                                                 fail if D2 < 256
+                                                 fail if D2 < 2^PIVOT_MIN.n
     y0   = b0
     y1   = sat(b1 - rnd(L10 * y0, 14), 28)
     y2   = sat(b2 - rnd(L20 * y0, 14) - rnd(L21 * y1, 14), 28)
@@ -446,7 +450,9 @@ lanes and refit lanes given as the mean of the two (their clock gates
 included). The wrappers' count holds the memory wrappers and the
 synchronizers, and each clock gate is counted in the unit that it serves.
 The 14 memory clock gates of release 1.1 add one cell to each memory
-wrapper, and synthesis now gives 55,223 cells in all. LANES is set after the
+wrapper, and synthesis now gives 55,223 cells in all. Release 1.2 adds 92
+cells to the register bank and the solver by an ECO on the routed layout
+(five of them flops), beside the cells of its repair. LANES is set after the
 first synthesis to the value whose count is
 nearest 50,000.
 
@@ -491,6 +497,20 @@ reciprocals of one vertex depend on each other. The reciprocal unit is
 pipelined and serves the three pivots of three different vertices in three
 different cycles of each frame. The solver reads the sum banks in slot 0.
 
+The threshold is a power of two so that the fail test needs no comparator.
+Release 1.1 fails a pivot on ``pivot[27] | ~|pivot[26:8]``. Release 1.2 fails
+it on ``pivot[27] | ~|(pivot[26:8] & mask)``, where the mask has bits
+PIVOT_MIN.n to 26 set. Bit 26 is always set, so 18 bits are gated. A pivot
+that fails at 256 fails at every setting, so the new decision is the 256
+decision ORed with the masked term. Only the fail decisions take the mask.
+The pivot registers in front of the reciprocal keep the 256 test of their
+own pivot, which guards the reciprocal's domain. D1's and D2's registers also
+take the safe pivot when an earlier pivot of the slot has failed, now under
+the mask as well, which leaves the failed slot's result (0, 0, 0, failed)
+unchanged. The mask is decoded at the solver from the
+five flops that hold the field in the register bank, behind the bank's clock
+gate.
+
 Output
 ~~~~~~
 
@@ -529,13 +549,13 @@ Reset                   Effect
 ======================  ===============================================================
 rst_n alone             Every clk-domain flop returns to its reset value: the input
                         is between events, lanes, sums (slot-valid vector), solver,
-                        output FIFO and interlocks are emptied, registers and
-                        counters are cleared, event parity returns to 0. The
-                        memories keep their contents, which are never read as
-                        valid afterwards. trk_ready and res_valid are low. An AXI
-                        transfer already accepted completes with SLVERR and has no
-                        effect, and the slave accepts no new transfer until the
-                        reset has ended.
+                        output FIFO and interlocks are emptied, registers take
+                        their reset values, counters are cleared, event parity
+                        returns to 0. The memories keep their contents, which
+                        are never read as valid afterwards. trk_ready and
+                        res_valid are low. An AXI transfer already accepted
+                        completes with SLVERR and has no effect, and the slave
+                        accepts no new transfer until the reset has ended.
 aresetn alone           The AXI slave returns to idle with all valid and ready
                         outputs low. A transfer whose request has already reached
                         the clk domain takes effect there, and its response is
@@ -585,8 +605,9 @@ the cycle's rising edge, and fails on a pulse without an access or an access
 without a pulse. The project's memory clock check counts the pulses at the
 memory pins against the accesses over the workload window.
 
-The block has 96 clock gates: 82 in front of 8,448 registers and 14 in
-front of the memory clock pins.
+The block has 96 clock gates: 82 in front of 8,448 registers (8,453 from
+release 1.2, whose five new flops are behind the register bank's gate) and 14
+in front of the memory clock pins.
 
 Modes and scan
 ~~~~~~~~~~~~~~
