@@ -13,3 +13,6 @@ synthesize_eco = gatesyn tools/synth_eco.tcl $(1) $(2) $(3) $(4)
 
 # Repair of the ECO on the routed database, with the layout tool's options that keep start cells in place
 eco_repair_tcl := tools/eco_repair.tcl
+
+# $(call prove_netlists,GOLDEN,CANDIDATE,OUT_DIR): two netlists equal register by register
+prove_netlists = tools/equiv_netlists.sh $(1) $(2) $(3)
