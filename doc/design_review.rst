@@ -6,7 +6,9 @@ any design work, by working concrete cases through it. A second reading of
 the plan added cases C1 to C6. A change after RTL freeze, the drain copy of
 the seeds, was reviewed in the same way and added C7 to C9. The plan of
 release 1.1, the gates on the memory clock pins and power at full rate,
-added R12 to R15, and a review of that change added R16 to R20. Each finding
+added R12 to R15, and a review of that change added R16 to R20. The plan of
+release 1.2, the PIVOT_MIN register as a functional ECO, added R21 to R26,
+and a review of that change added R27 to R34. Each finding
 below is fixed in the specification, and the table gives the test or run
 that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
@@ -220,3 +222,93 @@ and the two findings on the leaf choice no longer apply.
      - The memory clock check counts the pulses at the memory pins in every cycle of the workload and fails on more than one pulse in a cycle.
      - The memory clock check; the wrapper check was seen to fail in tests/cases/memory_gate_open. A per-port unknown skip is left as it is and listed here.
 
+
+Release 1.2
+-----------
+
+Cases R21 to R26 come from the plan of release 1.2, which adds PIVOT_MIN
+as a functional ECO on the routed release 1.1 database. R27 to R34 come from
+an independent review of the change, given only the specification and
+interface as edited for release 1.2, the RTL patch and the ECO logic. The
+figures are those of the ECO run of commit ca668e6 and of the project's
+checks on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - high
+     - An ECO that replaces the fan-in cones of the fail, pivot and read-data registers swaps several hundred placed and repaired cells, through D1's and D2's subtraction and saturation, for unsized cells in leftover sites, and loses the margin on logic whose function did not change.
+     - Minimal patch. The release 1.1 and the patched synthesized netlists are compared register pin by register pin: 9 pins differ (response_error, response_data[4:0] and the three fail decisions), 5 flops are new, and every other pin is proved equal. The new logic takes the old D nets and ORs the masked term into each fail decision; the pivot registers keep their 256 test. No start cell is removed, moved or resized.
+     - Sign-off's frozen check and the ECO's goals on cells added and removed; the ECO check's setup of the three fail decisions at SS against release 1.1 (471.7, 167.8 and 165.5 ps before, 211.2, 59.4 and 55.6 ps after).
+   * - R22
+     - medium
+     - Mask flops placed beside the solver, 40 to 60 um from the register bank's clock leaves, stretch those leaves unbuffered and move the hold of every flop on them.
+     - n is held in five flops placed beside the command_data flops that feed them, on those flops' own leaves (four on one, one on another), so no clock buffer is added. The mask is decoded at the solver from n as plain logic on timed data nets.
+     - The ECO check: the two leaves go from 35 to 39 and from 34 to 35 sinks, 20.97 to 23.92 fF and 20.87 to 21.35 fF, with the slowest sink slew 34.6 to 38.4 ps and 34.4 to 35.6 ps at SS; every sink of both meets hold in func and shift at SS and FF (worst 15.7 ps at FF).
+   * - R23
+     - medium
+     - The nearest chain to a flop at the south edge can be the aclk chain, which would give a chain that crosses clocks and a new shift hold path between two trees.
+     - Each new flop is spliced after a flop behind the register bank's clock gate, on the shortest clk chain that holds one, so into chains 8 and 9 (651 flops each before, 653 and 654 after). The chains are traced again from the ECO netlist for the shift simulation.
+     - The shift simulation of all 16 chains of the ECO netlist; the ECO check's hold of each new hop in shift at FF (worst 23.8 ps).
+   * - R24
+     - medium
+     - Routing the touched nets before the repair leaves the repair's buffers unrouted, and a filled database has no free site for new cells.
+     - The ECO removes the fillers first, places and legalizes the new cells with every start cell locked, routes the touched nets globally, repairs in func and shift (the layout constraints leave scan_en free) with new buffers and resizes of new cells only, routes in detail, puts back the start fillers that no new cell overlaps, fills the rest and joins the supplies.
+     - Sign-off's routing, LVS and frozen placement checks on the ECO layout.
+   * - R25
+     - medium
+     - Goals taken from the patch's synthesis miss the repair buffers, the ECO's own hold buffers and diodes and the nets at every cone boundary, and cannot be loosened after a run.
+     - A dry run of the ECO's selection on the rebuilt release 1.1 database counts 92 cells of the change, 87 touched and 97 new nets, and sets the goals with an allowance of 57 repair buffers and 10 antenna diodes, two nets for each, and a fifth of the nets for neighbours that the router moves. make fails if the configuration's goals differ from the dry run's.
+     - The goals cells_added at most 159, cells_removed at most 0 and nets_rerouted at most 355 in the ECO's sign-off configuration.
+   * - R26
+     - low
+     - A register documented only inside the patch, and a clamp that can be read on the whole word or on bits 4:0 (0x20 stores 26 one way and 8 the other).
+     - The specification and the interface describe PIVOT_MIN as added in release 1.2, with the threshold fixed at 256 in release 1.1, and the clamp reads bits 4:0 only.
+     - The pivot_min run writes 0x20 and 0x3F and reads back 8 and 26, on the patched RTL and on both netlists.
+   * - R27
+     - medium
+     - The ECO logic assumes how the 1.1 netlist encodes the register bank's state, the polarity of every flop output it reads, that the old D nets hold the full next state and that the response path answers a write with data 0.
+     - The assumptions are not trusted: the ECO netlist is proved against the patched synthesized netlist register by register, and compared with the patched RTL.
+     - Sign-off's equiv and rtl checks on the ECO layout; the gate-level runs of the patched bench.
+   * - R28
+     - medium
+     - A wrong polarity of one c_reduced net fails good slots even at n = 8.
+     - The polarity is taken from the unateness of the gates between the net and the three registers that load it, and must agree for all three; the ECO stops otherwise.
+     - Sign-off's equivalence check; every release 1.1 run passes bit-exact on the ECO netlist at n = 8.
+   * - R29
+     - medium
+     - The masked terms add gates behind D1's and D2's saturation and load the c_reduced nets, which also feed the pivot and y1 registers.
+     - The ECO logic is synthesized against the arrival of each of its input nets on the start layout, placed by the pins of its late nets, and repaired.
+     - Sign-off's slack check; setup at SS 55.6 ps against 59.6 ps for release 1.1; the ECO check's fail decisions.
+   * - R30
+     - medium
+     - The five n nets cross from the register bank to the solver as single-cycle paths, and an exception on them would need a proof.
+     - No exception: the n nets and the mask are timed as ordinary data paths.
+     - Sign-off's slack and exceptions checks.
+   * - R31
+     - medium
+     - Sinks added to routed leaves shift their latency, which moves the crossings between clk and aclk into the register bank.
+     - The new flops join leaves whose slew rises by at most 3.8 ps, and the crossings are timed as before.
+     - Sign-off's slack and clocks checks; the ECO check.
+   * - R32
+     - medium
+     - New flops outside the chains break full scan.
+     - Each new flop is a scan flop in a clk chain.
+     - The shift simulation. Stuck-at coverage is not measured for release 1.2, as for release 1.1.
+   * - R33
+     - low
+     - The interface read as if 0x0024 still answered SLVERR in release 1.2, did not say how software tells the releases apart, what a reset does to n, or that a write of 32 gives the lowest threshold.
+     - The interface now states that release 1.2 answers at 0x0024, that results and records equal release 1.1's at n = 8, that ID is unchanged and a read of 0x0024 tells the releases apart, that rst_n alone returns n to 8 and aresetn leaves it, and warns of the clamp on bits 4:0.
+     - The pivot_min run's reset and clamp checks.
+   * - R34
+     - low
+     - The specification said that the pivot registers keep the 256 test, but D1's and D2's registers also take the safe pivot after an earlier pivot of the slot failed under the mask; its cell and register counts were those of release 1.1.
+     - The sentence now gives both, and the specification adds the ECO's cells and the five registers behind the register bank's gate.
+     - Reading of the specification.

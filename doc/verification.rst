@@ -274,6 +274,64 @@ inverted bit of lane 1's ``m01``, was not drawn this time.
 The framing run's parity timing catches mutant 21, a drain timer of parity 1
 that is two cycles longer than that of parity 0.
 
+Release 1.2
+-----------
+
+Release 1.2 adds PIVOT_MIN as a functional ECO. The frozen bench in ``tb/``
+is that of release 1.1, and the changes to the model and the bench are part
+of the patch in ``eco/``, which make applies to a copy under ``build/eco``
+together with the RTL change. The model keeps a copy of n, set after every
+write that gets OKAY and returned to 8 by rst_n, and fails a pivot below 256
+or below 2^n, which at n = 8 is the test of release 1.1.
+
+One release 1.1 run could not stay as it was. The registers run listed
+0x0024 among the unmapped offsets and expected SLVERR there, which release
+1.2 answers with OKAY. The patch moves that probe to 0x002C, with the same
+number of transfers, so the run's random draws are unchanged. Every other
+run of release 1.1 passes unchanged on the patched RTL, with the same
+throughput figures (0.501 in both passes, an event period of 688 cycles).
+
+===========  ===============================================================  ==============================================
+Run          Drives                                                           Checks beyond the result words
+===========  ===============================================================  ==============================================
+pivot_min    PIVOT_MIN after reset, writes of every value of bits 4:0 with    Reads back 8, 8, 26, 26, 8 and 26 for writes
+             random upper bits, offsets 0x25 to 0x27 and aliases of 0x0024,   of 0, 7, 27, 31, 0x20 and 0x3F; SLVERR and no
+             partial strobes, accesses while not idle; for each of D0, D1     change for every refused access; the chosen
+             and D2 a slot that the model's own pivots let pass at n and      slot's record status, position and tracks at
+             fail at n + 1 for that pivot alone, each event at n and n + 1;   n and n + 1 (at seed 11, D0 slot 20 at 13 and
+             CTRL.enable cleared while a first word is held back by 0 to 10   14, D1 slot 27 at 16 and 17, D2 slot 8 at 19
+             cycles, then a write; aresetn alone and rst_n alone              and 20); SLVERR exactly when the event opened;
+                                                                              21 kept through aresetn, 8 after rst_n
+===========  ===============================================================  ==============================================
+
+At seed 11 the run has 19 events, compares 2,353 result words with the
+model and takes 18,129 cycles. Its writes step the solver through every n
+from 8 to 26.
+
+Sign-off's configuration of the ECO, ``signoff/vrf_pivot_eco.toml``, runs the
+patched bench on the patched RTL, on the patched RTL's synthesized netlist
+and on the ECO layout's final netlist, from random and all-ones starts, and
+the mutants and coverage on the patched RTL. The project's start from X
+runs on the patched RTL and on the ECO layout's netlist. In the netlist
+scan_out is the last flop of each chain, which has no reset, so that output
+is reported and not judged there.
+
+The mutants on the patched RTL (sign-off's mutants check on the patched copy, at the
+default draw) catch 26 of 30 and 19 of 20, and the survivors are those of release
+1.1 listed above. No mutant of that draw, nor of two more draws at seeds 2
+and 3 (27 and 28 of 30, 18 and 18 of 20), falls in the new logic, so the
+draws give no evidence on it. Its lines and branches are all covered.
+
+These parts of the change are not covered:
+
+- The exact cycle in which a PIVOT_MIN write meets an event's first word
+  cannot be made from the ports, since the slave takes one transfer at a
+  time. The run places the write as close to the first word as the ports
+  allow.
+- The drawn pivots reach about 2^21, so from n = 22 every slot fails, and a
+  fault of the threshold between 2^22 and 2^26 would not be seen.
+- Negative pivots with n above 8 occur in about two slots of the run.
+
 Readings of the specification
 -----------------------------
 
