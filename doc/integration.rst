@@ -10,8 +10,10 @@ specification.
 Views
 -----
 
-``make views`` builds every view from the routed layout into
-``build/flow/views``. Each corner's parasitics and timing model are written in
+``make views`` builds every view of release 1.1 from the routed layout into
+``build/flow/views``, and ``make eco-views`` those of release 1.2, the ECO
+layout with PIVOT_MIN, into ``build/eco/views``, in the same way and under
+the same names. The ports, pins and outline of the two are the same. Each corner's parasitics and timing model are written in
 a layout session of their own, with only that corner's libraries loaded, so
 that the fast model never takes the slow corner's delays.
 
@@ -93,6 +95,9 @@ Shift mode
   scan_out[n], and both pins of a chain are on the south edge.
 - The scan flops have an inverting output only, so every stage inverts the
   bit that it shifts. A pattern must allow for the inversions of its chain.
+- In release 1.1 chains 0 to 13 hold 651 flops, chain 14 649 and chain 15
+  112. Release 1.2 adds PIVOT_MIN's five flops to chains 8 and 9, which then
+  hold 653 and 654 flops, so chain 9 no longer inverts a bit from end to end.
 - scan_en opens every register clock gate and holds the memories' chip
   enables low while it is high, so the memories keep their contents during a
   shift. The 14 memory clock gates stay closed then, and the memories get no
