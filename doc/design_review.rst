@@ -230,7 +230,7 @@ Cases R21 to R26 come from the plan of release 1.2, which adds PIVOT_MIN
 as a functional ECO on the routed release 1.1 database. R27 to R34 come from
 an independent review of the change, given only the specification and
 interface as edited for release 1.2, the RTL patch and the ECO logic. The
-figures are those of the ECO run of commit ca668e6 and of the project's
+figures are those of the record run of release 1.2 (commit 4e856ec) and of the project's
 checks on it.
 
 .. list-table::

@@ -316,11 +316,12 @@ runs on the patched RTL and on the ECO layout's netlist. In the netlist
 scan_out is the last flop of each chain, which has no reset, so that output
 is reported and not judged there.
 
-The mutants on the patched RTL (sign-off's mutants check on the patched copy, at the
-default draw) catch 26 of 30 and 19 of 20, and the survivors are those of release
-1.1 listed above. No mutant of that draw, nor of two more draws at seeds 2
-and 3 (27 and 28 of 30, 18 and 18 of 20), falls in the new logic, so the
-draws give no evidence on it. Its lines and branches are all covered.
+In the record run of release 1.2 (commit 4e856ec) sign-off's mutants check
+on the patched RTL catches 26 of 30 and 19 of 20, with the five survivors of
+release 1.1 listed above, and its coverage is 99.9% of lines and 98.6% of
+branches. No mutant of that draw, nor of two more draws at seeds 2 and 3 (27
+and 28 of 30, 18 and 18 of 20), falls in the new logic, so the draws give no
+evidence on it. Its lines and branches are all covered.
 
 These parts of the change are not covered:
 

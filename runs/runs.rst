@@ -6,22 +6,26 @@ for clk and hold slack at the FF corner, with OCV and uncertainty, as the
 stage reports it (placement with ideal clocks). Cells exclude taps and fill.
 The record of each run is the file named in its row.
 
-============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
-Run (commit)                  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Cell area  Record
-                                                                                               (um2)
-============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
-first synthesis (d307b54)     synthesis  +4.5      0         -          -         -    55,789  7,769      first_synthesis.rst
-first route (c3d8b2b)         final      +23.7     0         +11.4      0         1    63,286  9,270      first_layout.rst
-scan hold fix (de82d20)       placement  +28.8     0         +0.9       -         -    60,418  -          first_layout.rst
-scan hold fix (de82d20)       final      +17.2     0         +13.8      0         0    64,477  9,375      first_layout.rst
-sign-off 1 (de82d20)          sign-off   +25.1     0         +12.7      0         568  -       9,375      signoff_first_run.rst
-sign-off 2 (1e64422)          sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
-clean make signoff (ae855ad)  sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
-drain copy, no gates (none)   final      +31.0     0         +11.2      0         -    67,230  9,739      closing_run.rst
-closing run (82c4948)         sign-off   +34.1     0         +12.4      0         0    63,877  9,367      closing_run.rst
-release 1.0 (df3df65)         sign-off   +34.1     0         +12.4      0         0    63,877  9,367      release_1_0.rst
-memory gates (4075a04)        sign-off   +26.2     0         +11.1      0         0    63,162  9,309      release_1_1.rst
-buffered gate stubs (69db7f4) sign-off   +49.5     0         +13.2      0         0    63,740  9,361      release_1_1.rst
-record run 1.1 (ee5398b)      sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
-release 1.1 (fb79d71)         sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
-============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
+==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
+Run (commit)                    Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Cells   Cell area  Record
+                                                                                                 (um2)
+==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
+first synthesis (d307b54)       synthesis  +4.5      0         -          -         -    55,789  7,769      first_synthesis.rst
+first route (c3d8b2b)           final      +23.7     0         +11.4      0         1    63,286  9,270      first_layout.rst
+scan hold fix (de82d20)         placement  +28.8     0         +0.9       -         -    60,418  -          first_layout.rst
+scan hold fix (de82d20)         final      +17.2     0         +13.8      0         0    64,477  9,375      first_layout.rst
+sign-off 1 (de82d20)            sign-off   +25.1     0         +12.7      0         568  -       9,375      signoff_first_run.rst
+sign-off 2 (1e64422)            sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
+clean make signoff (ae855ad)    sign-off   +31.2     0         +14.2      0         0    63,836  9,309      signoff_first_run.rst
+drain copy, no gates (none)     final      +31.0     0         +11.2      0         -    67,230  9,739      closing_run.rst
+closing run (82c4948)           sign-off   +34.1     0         +12.4      0         0    63,877  9,367      closing_run.rst
+release 1.0 (df3df65)           sign-off   +34.1     0         +12.4      0         0    63,877  9,367      release_1_0.rst
+memory gates (4075a04)          sign-off   +26.2     0         +11.1      0         0    63,162  9,309      release_1_1.rst
+buffered gate stubs (69db7f4)   sign-off   +49.5     0         +13.2      0         0    63,740  9,361      release_1_1.rst
+record run 1.1 (ee5398b)        sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
+release 1.1 (fb79d71)           sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_1.rst
+ECO, logic for area (none)      final      +34.7     0         +9.5       0         0    63,539  9,343      release_1_2.rst
+ECO, logic for speed (none)     final      +45.8     0         +9.5       0         0    63,528  9,342      release_1_2.rst
+ECO sign-off (ca668e6)          sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
+record run 1.2 (4e856ec)        sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
+==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================

@@ -22,3 +22,26 @@ vrf,setup_slack_ns,0.05962
 vrf,synth_cells,55223
 vrf,timed_endpoints,41650
 vrf,wire_length_um,417365
+vrf_pivot_eco,bench_cycles,21697
+vrf_pivot_eco,bench_event_period_cycles,688
+vrf_pivot_eco,bench_one_vertex_events,5
+vrf_pivot_eco,bench_one_vertex_pass1_tracks_per_cycle,0.502
+vrf_pivot_eco,bench_one_vertex_pass2_tracks_per_cycle,0.5
+vrf_pivot_eco,bench_one_vertex_results,1135
+vrf_pivot_eco,bench_pass1_tracks_per_cycle,0.501
+vrf_pivot_eco,bench_pass2_tracks_per_cycle,0.501
+vrf_pivot_eco,bench_workload_end_ns,21597
+vrf_pivot_eco,bench_workload_start_ns,15519
+vrf_pivot_eco,cell_area_um2,9341.67
+vrf_pivot_eco,core_area_um2,26956.1
+vrf_pivot_eco,die_area_um2,28484.1
+vrf_pivot_eco,excepted_endpoints,64
+vrf_pivot_eco,exceptions,8
+vrf_pivot_eco,hold_slack_ns,0.008219
+vrf_pivot_eco,max_delays_ns,1.3
+vrf_pivot_eco,period_ns,1
+vrf_pivot_eco,power_mw,56.8789
+vrf_pivot_eco,setup_slack_ns,0.055599
+vrf_pivot_eco,synth_cells,55413
+vrf_pivot_eco,timed_endpoints,41670
+vrf_pivot_eco,wire_length_um,419744
