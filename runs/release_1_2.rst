@@ -19,11 +19,21 @@ record, ``--record``    4e856ec   ``SIGNOFF PASS vrf: 28 passed; not applicable:
 
                                   ``SIGNOFF OPEN vrf_pivot_eco (not signed off): 28 passed; open: equiv;
                                   not applicable: antenna, rebuilt, levels, faults, record``
+release, ``--release``  f3ac219   ``SIGNOFF PASS vrf: 29 passed; not applicable: frozen, antenna,
+                                  rebuilt, levels, faults``
+
+                                  ``SIGNOFF FAIL vrf_pivot_eco (not signed off): 29 passed; failed:
+                                  equiv; not applicable: antenna, rebuilt, levels, faults``
 ======================  ========  =====================================================================
 
-In the record run every project check passed on both layouts, and so did
-the ECO's margins against release 1.1 (``check_eco_margins: PASS``). The
-whole ``make signoff`` took 47 minutes at 8 threads.
+Release 1.2 is commit f3ac219. In both runs every project check passed on
+both layouts, and so did the ECO's margins against release 1.1
+(``check_eco_margins: PASS``), and the figures of the release run lie
+within the record's (sign-off's record check, 25 of 25 items for each
+design). A release run admits no open item, so the ECO's equivalence row in
+``signoff/pending`` fails it there, where the record run had it open. The
+whole ``make signoff`` took 47 minutes for the record and 46 for the
+release, at 8 threads.
 
 Both runs were made with ``make signoff`` in fresh clones next to the other
 checkouts, with ``build`` linked to an empty folder, so that the lock check

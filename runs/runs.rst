@@ -28,4 +28,5 @@ ECO, logic for area (none)      final      +34.7     0         +9.5       0     
 ECO, logic for speed (none)     final      +45.8     0         +9.5       0         0    63,528  9,342      release_1_2.rst
 ECO sign-off (ca668e6)          sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
 record run 1.2 (4e856ec)        sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
+release 1.2 (f3ac219)           sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
