@@ -33,10 +33,13 @@ read_rtl -top vrf -parameter LANES=$lanes -ignore_assertions {*}$sources
 # logic is still optimised across their borders.
 set_keep_hierarchy -all -across
 link_design
-read_sdc -read_dir /opt/signoff constraints/layout.sdc
+# The constraints of the level, which may source the shared files of constraints/ from the project's root.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -stages $out_dir/stages
+# The make call names the effort as default (releases 1.0 to 1.2) or highest (the speed grade).
+set effort [dict get {default medium highest max} $::env(SYNTH_EFFORT)]
+synthesize -effort $effort -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/vrf.v
 report_estimate > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
