@@ -9,7 +9,7 @@ SIGNOFF_THREADS ?= 8
 # --record or --release for the whole run of make signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench mutants netlist-placed equiv early ci signoff check-eco-margins picture
+.PHONY: all bench mutants equiv early ci signoff check-eco-margins picture
 
 all: place
 
@@ -23,12 +23,6 @@ mutants:
 
 # EQUIVALENCE
 # The placed netlist, scan chains included, against the RTL
-netlist-placed: $(FLOW_DIR)/placed.v
-
-$(FLOW_DIR)/placed.v: $(FLOW_DIR)/placed.def
-	$(FLOW_MAKE) run RUN_SCRIPT=flow/write_netlist.tcl RUN_LOG_NAME_STEM=3_write_netlist \
-	  LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_NETLIST=$@ > /dev/null
-
 equiv: $(FLOW_DIR)/placed.v
 	$(call prove_rtl,$(FLOW_DIR)/placed.v,$(FLOW_DIR)/equiv,$(FLOW_DIR)/synth/stages,$(FLOW_RTL))
 

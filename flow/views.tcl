@@ -13,7 +13,7 @@ switch $::env(VIEW_PART) {
     # buffer into every arc of the model.
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
-    source constraints/func.sdc
+    source $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/${design}_func.sdc
     set source [open $views/${design}_func.sdc]
@@ -29,7 +29,7 @@ switch $::env(VIEW_PART) {
   shift {
     # CONSTRAINTS OF THE SHIFT MODE
     # A session of its own, since the two modes' constraints can't be loaded together
-    source constraints/shift.sdc
+    source $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/${design}_shift.sdc
   }
