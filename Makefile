@@ -2,6 +2,7 @@ include tools/tools.mk
 include Makefile.flow
 include Makefile.checks
 include Makefile.eco
+include Makefile.grade
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
