@@ -358,12 +358,31 @@ foreach inst [$block getInsts] {
 report [expr {$scan_flops > 0 && $enable_faults == 0}] "every scan flop's SE is driven from scan_en ($enable_faults are not)"
 
 # ROUTING LAYERS
-# The flow's settings route signals on M1 (pin access) and M2 to M7.
-set settings [open $::env(CHECK_SETTINGS)]
-set text [read $settings]
-close $settings
-set lowest [expr {[regexp -line {^\s*export\s+MIN_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> value] ? $value : "unset"}]
-set highest [expr {[regexp -line {^\s*export\s+MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)} $text -> value] ? $value : "unset"}]
+# The flow's settings route signals on M1 (pin access) and M2 to M7. A settings file may include another
+# first, as the speed grade's does, and the last value of each variable holds.
+proc settings_text {path} {
+  set file [open $path]
+  set text ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*include\s+(\S+)} $line -> included]} {
+      append text [settings_text $included]
+    } else {
+      append text $line\n
+    }
+  }
+  close $file
+  return $text
+}
+proc last_setting {text name} {
+  set value unset
+  foreach {line found} [regexp -all -inline -line "^\\s*export\\s+$name\\s*\[:?\]?=\\s*(\\S+)" $text] {
+    set value $found
+  }
+  return $value
+}
+set text [settings_text $::env(CHECK_SETTINGS)]
+set lowest [last_setting $text MIN_ROUTING_LAYER]
+set highest [last_setting $text MAX_ROUTING_LAYER]
 report [expr {$lowest in {M1 M2} && $highest eq "M7"}] "signal routing layers $lowest to $highest"
 
 puts "CHECK DONE"
