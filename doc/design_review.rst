@@ -8,7 +8,8 @@ the seeds, was reviewed in the same way and added C7 to C9. The plan of
 release 1.1, the gates on the memory clock pins and power at full rate,
 added R12 to R15, and a review of that change added R16 to R20. The plan of
 release 1.2, the PIVOT_MIN register as a functional ECO, added R21 to R26,
-and a review of that change added R27 to R34. Each finding
+and a review of that change added R27 to R34. The plan of release 1.3, the
+1.1 GHz speed grade, added R35 to R39. Each finding
 below is fixed in the specification, and the table gives the test or run
 that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
@@ -312,3 +313,53 @@ checks on it.
      - The specification said that the pivot registers keep the 256 test, but D1's and D2's registers also take the safe pivot after an earlier pivot of the slot failed under the mask; its cell and register counts were those of release 1.1.
      - The sentence now gives both, and the specification adds the ECO's cells and the five registers behind the register bank's gate.
      - Reading of the specification.
+
+
+Release 1.3
+-----------
+
+Cases R35 to R39 come from a reading of the plan of release 1.3, the speed
+grade ``vrf_1100`` that closes the release 1.2 function at 1.1 GHz in release
+1.1's outline and pins, and of the grade's limits. Both were read once
+against the budgets at 909 ps and at every change of a limit or a mode. The
+same reading confirmed the setup gap, the enable margin of the memory clock
+gates (+128.4 ps at SS in the record run of release 1.1, so about +37 ps at
+909 ps), power (an estimate of 62.6 mW against the goal of 69.5 mW, with
+under 1 mW of SLVT leakage at the 25% cap), the event period, and the clock
+and port names of the limits. The grade has no final run yet, so the table
+names the checks and runs that cover each case and gives no measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R35
+     - medium
+     - An early version of the limits scaled the AXI4-Lite budget to 909 ps outside the block at 1,818 ps. The chip's AXI side was built against the block's 1.0 ns, so its path would take 1,000 + 879 + 30 = 1,909 ps in a 1,818 ps cycle, and the grade would not drop in.
+     - The AXI4-Lite budget keeps its 1.0 ns outside, as the track and result budgets keep theirs, which leaves 788 ps inside the block after the 30 ps uncertainty.
+     - Sign-off's sdc and timing checks of vrf_1100 against its limits.
+   * - R36
+     - medium
+     - Synthesis at 909 ps picks faster adders and multipliers and grows the area at the start of placement. At 5% more the start is about 56.6% against 54% +- 0.5%. Release 1.1 started at 53.9%, so only about 1% of growth fits.
+     - The starting utilization is held at 54% +- 0.5% by the grade's floorplan check. Time is found first in repair, threshold voltage and placement, and a miss is listed as pending at sign-off with its figure.
+     - The project's floorplan check on the grade's placed database, in CI and in make signoff.
+   * - R37
+     - medium
+     - The locked layout constraints bound the loop to 945 ps, 55 ps under 1,000 ps. At 909 ps that bound is 36 ps longer than the period, so a loop path of 900 ps meets 945 - 30 in the layout and is left alone, then fails sign-off by 909 - 30 - 900 = -21 ps.
+     - The grade has func, shift and layout constraints of its own, with every bound and exception restated at 909 ps and its reason given. The loop bound is 854 ps.
+     - The project's loop check at SS and FF on the grade's layout; sign-off's timing of vrf_1100.
+   * - R38
+     - low
+     - Release 1.2 is not signed off (vrf_pivot_eco is OPEN in a record run and FAIL in a release run, on its equivalence row), so a recipe that stops at the first failing configuration would never judge vrf_1100 in the release run.
+     - make signoff runs every configuration and every project check even after one has failed, and fails at the end if any did. vrf_pivot_eco keeps its verdict and its row, and the grade is judged on its own verdict.
+     - The three verdict lines of the release run in the run record of release 1.3.
+   * - R39
+     - low
+     - The plan took the starting gap from release 1.1, +59.6 ps at 1.0 GHz and so -31 ps at 909 ps. The grade builds the release 1.2 function, whose fail decisions D2 and D1 are at +55.6 and +59.4 ps on the ECO layout, so the gap is about -35 ps, and those cones were not among the paths to work.
+     - The gap is taken as about -35 ps, and the fail decisions join the lane and refit multipliers and the solver's operands among the cones to work.
+     - The worst setup paths at SS of the grade's placed and final layouts in its run records.

@@ -5,7 +5,9 @@ The block is delivered as one hard macro, ``vrf``, of 238.68 x 119.34 um.
 These notes give the views that chip integration receives and what the chip
 must provide around the macro. The ports and registers are described in the
 Luckau-VRF interface description, and the design in the Luckau-VRF
-specification.
+specification. Release 1.3 adds a 1.1 GHz speed grade, ``vrf_1100``, which
+takes the place of the 1.0 GHz block without any change around it (section
+Speed grade vrf_1100).
 
 Views
 -----
@@ -13,9 +15,12 @@ Views
 ``make views`` builds every view of release 1.1 from the routed layout into
 ``build/flow/views``, and ``make eco-views`` those of release 1.2, the ECO
 layout with PIVOT_MIN, into ``build/eco/views``, in the same way and under
-the same names. The ports, pins and outline of the two are the same. Each corner's parasitics and timing model are written in
-a layout session of their own, with only that corner's libraries loaded, so
-that the fast model never takes the slow corner's delays.
+the same names. ``make grade-views`` builds those of the speed grade into
+``build/grade/views``, again under the same names. The ports, pins and
+outline of the three are the same. Each corner's parasitics and timing model
+are written in a layout session of their own, with only that corner's
+libraries loaded, so that the fast model never takes the slow corner's
+delays.
 
 =====================  ============  ========================================================
 File                   Corner, mode  How it is made
@@ -36,8 +41,10 @@ File                   Corner, mode  How it is made
 =====================  ============  ========================================================
 
 The timing models are written from constraints without ``set_driving_cell``,
-so that no arc carries the chip's port buffer. The memories have a typical
-view only, so every path through them in the models rests on that view.
+so that no arc carries the chip's port buffer. The speed grade's SDC and
+timing models come from the grade's constraints, with clk at 909 ps and aclk at
+1,818 ps. The memories have a typical view only, so every path through them
+in the models rests on that view.
 
 Pins
 ----
@@ -45,11 +52,11 @@ Pins
 =================  ======  =====  ====================================================
 Interface          Edge    Layer  Timing at the pins
 =================  ======  =====  ====================================================
-track input        west    M4     0.4 ns outside the block, of the 1.0 ns clk period,
-                                  between the two west tables
+track input        west    M4     0.4 ns outside the block, of the 1.0 ns clk period
+                                  (909 ps in vrf_1100), between the two west tables
 result output      east    M4     0.5 ns outside the block, below the monitor keep-out
-AXI4-Lite          south   M5     1.0 ns outside the block, of the 2.0 ns aclk period,
-                                  in the middle half of the edge
+AXI4-Lite          south   M5     1.0 ns outside the block, of the 2.0 ns aclk period
+                                  (1,818 ps in vrf_1100), in the edge's middle half
 scan               south   M5     2.0 ns outside the block in shift mode, on the
                                   chain's clock
 clocks and resets  south   M5     rst_n, clk, aclk and aresetn side by side at the
@@ -66,9 +73,10 @@ with a BUFx4_ASAP7_75t_L driving each input and 10 fF on each output.
 Clocks
 ------
 
-- clk (1.0 GHz) and aclk (500 MHz) enter at their own pins on the south edge
-  and each has its own tree inside the block. Both must come from one source,
-  with every rising edge of aclk on a rising edge of clk.
+- clk and aclk (1.0 GHz and 500 MHz, or 1.1 GHz and 550 MHz in vrf_1100)
+  enter at their own pins on the south edge and each has its own tree inside
+  the block. Both must come from one source, with every rising edge of aclk
+  on a rising edge of clk.
 - The paths between the two clocks inside the macro are timed as synchronous
   single-cycle paths. Their budget assumes at most 20 ps of skew between the
   clk and aclk pins, in either direction. The chip's clock tree must hold the
@@ -98,6 +106,8 @@ Shift mode
 - In release 1.1 chains 0 to 13 hold 651 flops, chain 14 649 and chain 15
   112. Release 1.2 adds PIVOT_MIN's five flops to chains 8 and 9, which then
   hold 653 and 654 flops, so chain 9 no longer inverts a bit from end to end.
+  The speed grade's chains are stitched in the grade's layout, so their
+  lengths and inversions are taken from the grade's netlist view.
 - scan_en opens every register clock gate and holds the memories' chip
   enables low while it is high, so the memories keep their contents during a
   shift. The 14 memory clock gates stay closed then, and the memories get no
@@ -129,6 +139,35 @@ Supply and keep-out
   blockage there and routing blockages on M1 to M7, which the LEF carries as
   obstructions. The area is left for the chip's process and thermal monitor.
 
+Speed grade vrf_1100
+--------------------
+
+The speed grade is the release 1.2 function closed at 1.1 GHz in the
+outline of release 1.1. It drops into the place of the 1.0 GHz block:
+
+- The outline (die 238.68 x 119.34 um), the LEF's macro size, the pins with
+  their shapes, layers and order, the M8 and M9 supply straps and the bump
+  points of the drop analysis are those of release 1.1. Sign-off holds the
+  ports, pins, pin order and outline against the rebuilt release 1.1 layout,
+  and the project's LEF check (``make grade-check-lef``) compares the
+  grade's abstract with release 1.1's.
+- The port budgets outside the block are those of the 1.0 GHz block, so the
+  track finder, the result wire and the chip's AXI side need no change.
+- The chip must run clk at 909 ps and aclk at 1,818 ps, still from one
+  source with every rising edge of aclk on a rising edge of clk and at most
+  20 ps between the two pins. The paths between the clocks inside the macro
+  are single-cycle at 909 ps. Shift stays at 100 MHz on both clocks.
+- The drop is analysed with the same bumps and the memory power scaled to
+  1.1 GHz, against the same 3% on each rail.
+
+The macro's cell name stays ``vrf`` in both levels. The grade's views have
+the file names of the 1.0 GHz block's, and its timing models the same
+library names (``vrf_slow`` and ``vrf_fast``). The views of the two levels
+must not be mixed, because a chip that reads the layout of one level and
+the timing of the other checks a block that is not the one placed. Every view of a chip build is taken from
+one folder: ``build/flow/views`` or ``build/eco/views`` for the 1.0 GHz
+block, ``build/grade/views`` for the grade.
+
 Figures that rest on typical-only memory views
 ----------------------------------------------
 
@@ -141,4 +180,4 @@ therefore rest on that view and are estimates:
 - the block's power on the workload, of which the memories take the larger
   part, and the static drop, which is computed from that power and from the
   requirement's 3 mW for each 256-word memory and 1.5 mW for each smaller one
-  at full rate.
+  at full rate (3.3 mW and 1.65 mW at 1.1 GHz).

@@ -7,15 +7,19 @@ formats, arithmetic and event processing are given in the Luckau-VRF
 specification. This description gives what can be seen at the ports and in
 the registers, and the outcome wherever two requests meet.
 
+The 1.1 GHz speed grade of release 1.3, ``vrf_1100``, has the ports, pins
+and register map of release 1.2, PIVOT_MIN included, and differs only in its
+clocks (section Speed grade).
+
 Ports
 -----
 
-===================  =====  =====  ===================================================
+===================  =====  =====  =======================================================
 Port                 Dir    Width  Function
-===================  =====  =====  ===================================================
-clk                  in     1      1.0 GHz clock
+===================  =====  =====  =======================================================
+clk                  in     1      1.0 GHz clock (1.1 GHz in vrf_1100)
 rst_n                in     1      clk-domain reset, active low, asynchronous assert
-aclk                 in     1      500 MHz clock, synchronous to clk
+aclk                 in     1      500 MHz clock (550 MHz in vrf_1100), synchronous to clk
 aresetn              in     1      aclk-domain reset, active low, asynchronous assert
 trk_valid            in     1      track word valid
 trk_ready            out    1      track word accepted when both are high
@@ -31,7 +35,7 @@ s_axi_r*             out    32+2   read data (rdata, rresp), rvalid, rready in
 scan_en              in     1      scan shift enable
 scan_in              in     16     scan chain inputs
 scan_out             out    16     scan chain outputs
-===================  =====  =====  ===================================================
+===================  =====  =====  =======================================================
 
 The streams follow the usual valid/ready rules. The block holds res_valid
 and res_data until the word is accepted. A source may change trk_data while
@@ -103,7 +107,7 @@ access there gets SLVERR, as at any offset not in the table. At the reset
 value of 8, every track result and vertex record of release 1.2 equals that
 of release 1.1; only the register map differs. ID is the same in both, so
 software tells them apart by a read of 0x0024 while idle (OKAY in release
-1.2, SLVERR in release 1.1).
+1.2, SLVERR in release 1.1). The speed grade answers as release 1.2 does.
 
 A table entry is 64 bits. Its low word is at offset +0 and its high word at
 +4. A write of the low word is held in a staging register. A write of the
@@ -167,6 +171,32 @@ aresetn    8 aclk cycles       AXI (all ready and valid outputs low)
 
 Each reset may be asserted at any time, alone or with the other. Each port
 accepts a transfer in the first cycle after its reset has ended.
+
+Speed grade
+-----------
+
+``vrf_1100`` is built from the RTL of release 1.2, so every response,
+result word and vertex record, and the cycle in which it comes, is that of
+release 1.2 for the same inputs. ID reads the same 0x56524600 + LANES, and
+0x0024 answers OKAY as in release 1.2, so software tells the grade apart only
+by the clock it runs at. Reset lengths and the rate of the streams are the
+same in cycles.
+
+The clocks are shorter, and the budgets outside the block stay those of the
+1.0 GHz block. Budgets count from the mean clock arrival at the block's
+registers.
+
+========================  ==================  ==================
+Item                      vrf                 vrf_1100
+========================  ==================  ==================
+clk period                1,000 ps            909 ps
+aclk period               2,000 ps            1,818 ps
+track input, trk_ready    400 ps outside      400 ps outside
+result output, res_ready  500 ps outside      500 ps outside
+AXI4-Lite                 1,000 ps outside    1,000 ps outside
+shift, both clocks        10 ns, ports        10 ns, ports
+                          2.0 ns outside      2.0 ns outside
+========================  ==================  ==================
 
 Integration
 -----------

@@ -7,7 +7,8 @@ flat hard macro, ``vrf``, in ASAP7, closed at 1.0 GHz at the SS corner (0.63 V,
 sees one crossing in 24: an event of up to 32 vertex candidates and 256 tracks
 every 600 cycles. We process an event in two passes around a vertex solve, and
 we keep two events in flight so that pass one of event N+1 overlaps the solve
-and pass two of event N.
+and pass two of event N. Release 1.3 adds a 1.1 GHz speed grade of the same
+function, ``vrf_1100`` (section Speed grade vrf_1100).
 
 This document is the specification from which the RTL, the reference model
 and the testbench are written. The ports and registers are given in the
@@ -152,8 +153,8 @@ Pass two and records               256 tracks at 0.75 a cycle, 32  374
 Pass one runs in stage one, and the solve and pass two in stage two, so the
 event period is the larger stage, 542 cycles against the 600 available. At
 LANES = 2 stage two is about 4 x 32 + 40 + 512 = 680 cycles against the 700
-of the 28-crossing period that two lanes imply. The records of one event
-overlap the solve of the next, so they add nothing to the period.
+of the 28-crossing period that two lanes imply at 1.0 GHz. The records of
+one event overlap the solve of the next, so they add nothing to the period.
 
 From idle, the first words of the first three events are accepted one pass
 one (543 and 544 cycles) apart, because the skid stage takes the third
@@ -180,9 +181,9 @@ LANES / 4 for each.
 
 The event period ``event_period_cycles`` is the largest number of cycles
 between the acceptance of the first words of two consecutive events of the
-sustained workload. Its bar is one event every 28 crossings of 25 cycles
-(700 cycles) at LANES = 2, and every 24 crossings (600 cycles) at three or
-four lanes.
+sustained workload. At 1.0 GHz its bar is one event every 28 crossings of 25
+cycles (700 cycles) at LANES = 2, and every 24 crossings (600 cycles) at
+three or four lanes.
 
 Word formats
 ------------
@@ -525,12 +526,13 @@ as many again plus four. At two lanes a FIFO of five words drops pass two to
 Clocks, resets and modes
 ------------------------
 
-``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. Both come from one source,
-and the rising edges of aclk coincide with every second edge of clk. Each has
-its own port and its own tree. Paths between them are timed as synchronous
-single-cycle paths of 1 ns, with no exception. The skew between the two clock
-pins must stay within 20 ps (Luckau-VRF integration notes), and the
-constraints add it to the uncertainty of paths between the two clocks.
+In ``vrf``, ``clk`` runs at 1.0 GHz and ``aclk`` at 500 MHz. Both come from
+one source, and the rising edges of aclk coincide with every second edge of
+clk. Each has its own port and its own tree. Paths between them are timed as
+synchronous single-cycle paths of one clk period (1 ns), with no exception.
+The skew between the two clock pins must stay within 20 ps (Luckau-VRF
+integration notes), and the constraints add it to the uncertainty of paths
+between the two clocks.
 
 The AXI4-Lite slave runs on aclk, and the registers and tables on clk.
 An accepted AXI transfer crosses to clk as a toggle request with its address
@@ -655,9 +657,9 @@ sum bank returns the old word.
 The abstracts charge 1.345 pJ on each clock edge of every memory clock pin,
 2.69 mW a pin at 1 GHz and 37.7 mW for the 14 pins when they are clocked in
 every cycle. With the memory clock gates, a pin pulses only in a cycle with
-an access. The drop analysis adds the specified 22.5 mW (3 mW for each
-256-word memory, 1.5 mW for each smaller one), and the grid is sized for
-both.
+an access. The drop analysis adds the specified 22.5 mW at 1.0 GHz (3 mW
+for each 256-word memory, 1.5 mW for each smaller one), and the grid is
+sized for both.
 
 Floorplan
 ---------
@@ -704,6 +706,9 @@ cluster. The chip's bumps are modelled as source points on the M9 straps at a
 Timing budgets
 --------------
 
+These are the budgets of ``vrf`` at 1.0 GHz. The speed grade's follow in the
+next section.
+
 ==========================  ======================================================
 Item                        Value
 ==========================  ======================================================
@@ -724,3 +729,89 @@ The accumulator loop (loop register, 2:1 select, 28-bit adder, loop register)
 is about 300 ps of logic, and it closes only if the banks, the forwarding
 muxes and the lane feeds stay in one region. SLVT cells are kept to 25% of
 all cells, and LVT is unrestricted.
+
+Speed grade vrf_1100
+--------------------
+
+At two lanes an event of 256 tracks and 32 candidates takes 688 cycles. At
+1.0 GHz that is 688 ns, so the trigger time-multiplexes the block over 28
+crossings (700 ns). The level ``vrf_1100`` closes the release 1.2 function
+at 1.1 GHz, where the 688 cycles take 688 x 0.909 = 625 ns and fit in 26
+crossings (650 ns), so the trigger needs two chips fewer in each time slice.
+
+The grade is built from release 1.1's RTL with the PIVOT_MIN patch, the same
+source as release 1.2, and no RTL is written for it. Its function, ports,
+registers and reset values are those of release 1.2. Its outline (die 238.68
+x 119.34 um, core 234.36 x 115.02 um), pin shapes and pin order are those of
+release 1.1, which release 1.2 keeps, and the macro's cell name stays
+``vrf``. The chip can therefore place it where the 1.0 GHz block stands
+without any change around it. Only the clocks and the block's share of each
+budget differ.
+
+clk runs at 909 ps and aclk at 1,818 ps, still divided by two from one
+source with the rising edges of aclk on every second edge of clk. Shift
+stays at 10 ns on both clocks, and the shift mode is that of release 1.1.
+Uncertainty (30 ps setup, 8 ps hold), OCV (5%, 10% on the memories), the
+20 ps pin skew between the clocks, drivers and loads are the same in both
+levels.
+
+The budgets outside the block do not scale with the period. The track input
+and result budgets come from the abutting track finder and the wire across
+the die, and the AXI4-Lite budget from the chip's AXI side, which was built
+against the block's 1.0 ns. The block's own share therefore shrinks by
+1,000 - 909 = 91 ps on the track and result ports. On AXI4-Lite it is
+1,818 - 1,000 = 818 ps, which leaves 788 ps after the 30 ps setup
+uncertainty. The inside figures below are before uncertainty.
+
+========================  ==========  ================  ================
+Budget                    Outside     Inside at 1.0     Inside at 1.1
+                                      GHz (vrf)         GHz (vrf_1100)
+========================  ==========  ================  ================
+track input, trk_ready    400 ps      600 ps            509 ps
+result output, res_ready  500 ps      500 ps            409 ps
+AXI4-Lite                 1,000 ps    1,000 ps          818 ps
+shift ports               2.0 ns      8.0 ns            8.0 ns
+========================  ==========  ================  ================
+
+The grade has functional, shift and layout constraints of its own, which
+take the shared drivers, loads, uncertainty, derates, reset bounds and port
+budgets of release 1.1 and restate every bound at 909 ps.
+
+========================  ==========  ==========  ==================================================
+Bound                     vrf         vrf_1100    Reason
+========================  ==========  ==========  ==================================================
+clk and aclk paths        1,000 ps    909 ps      single-cycle at the clk period, 50 ps setup and
+                                                  28 ps hold uncertainty for the two clocks' skew
+scan_in in func           1,000 ps    909 ps      held input, bounded to one clk cycle
+rst_n and aresetn         300 ps      300 ps      port buffer and a short wire to the
+                                                  synchronizers, leaving the chip's reset tree
+                                                  700 ps and 609 ps of a cycle
+vertex-sum loop, layout   945 ps      854 ps      55 ps under the period in both levels, so the
+                                                  layout repairs the loop with margin
+========================  ==========  ==========  ==================================================
+
+No multicycle path exists in either level.
+
+The throughput bar stays LANES / 4 = 0.5 tracks a cycle in each pass. The
+event-period bar at 1.1 GHz is 26 crossings of 25 ns, 650 / 0.909 = 715
+cycles. The bench keeps its limit of 700 cycles, which is the stricter
+one.
+
+Power in the workload window is at most 69.5 mW, release 1.1's goal. The
+56.9 mW of release 1.1's record run, scaled to 1.1 GHz, gives an estimate of
+62.6 mW before upsizing and SLVT leakage. For the drop, the memory power
+scales with the access rate to 3.3 mW for each 256-word memory and 1.65 mW
+for each smaller one, 24.75 mW in all, and the drop is at most 3% on each
+rail.
+
+The patched RTL is synthesized as a whole at 909 ps, so the PIVOT_MIN logic
+is part of the netlist and not an ECO as in release 1.2. At the highest
+synthesis effort the grade's synthesis gives 13,737 um2 of cells and macros,
+against 13,697 um2 in release 1.2's synthesis at 1,000 ps. Floorplan, grid,
+macro placement, memory clock gates, scan (16 chains) and the clock-tree
+plan are release 1.1's. The starting utilization stays 54% +- 0.5% (54.1% at
+the grade's first floorplan). SLVT cells, which release 1.1 bars, are
+allowed on critical paths in the grade, within the cap of 25% of all cells,
+and an ECO stage on the routed database repairs the last violations. A path
+that cannot close without an RTL change is listed as pending at sign-off
+with its path and slack.
