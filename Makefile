@@ -34,7 +34,8 @@ early: $(FLOW_DIR)/placed.def
 # CONTINUOUS INTEGRATION
 # Function with coverage and mutants, the release 1.2 patch and its bench, the memory clock gates, the flow
 # through placement, the floorplan rules, equivalence of the placed netlist with the RTL, and the
-# constraints on the placed design
+# constraints on the placed design; then the speed grade's bench at 909 ps, its flow through placement,
+# floorplan rules, equivalence and constraints
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-src
@@ -44,16 +45,23 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory grade-src
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/vrf_1100.ci -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory grade-place
+	$(MAKE) --no-print-directory grade-check-floorplan
+	$(MAKE) --no-print-directory grade-equiv
+	$(MAKE) --no-print-directory grade-early
 
 # SIGN-OFF
-# From a clean checkout to GDS and the hand-off views of release 1.1 and of the release 1.2 ECO, then the
-# project's own checks, the sign-off command on both designs, and the ECO's margins against release 1.1.
-# Each runs whatever the others give, and the target fails if any failed.
-signoff: views eco-views
+# From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO and of the
+# speed grade, then the project's own checks, the sign-off command on the three designs, and the ECO's
+# margins against release 1.1. Each runs whatever the others give, and the target fails if any failed.
+signoff: views eco-views grade-views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco-margins || status=1; \
 	exit $$status
 
