@@ -326,8 +326,8 @@ same reading confirmed the setup gap, the enable margin of the memory clock
 gates (+128.4 ps at SS in the record run of release 1.1, so about +37 ps at
 909 ps), power (an estimate of 62.6 mW against the goal of 69.5 mW, with
 under 1 mW of SLVT leakage at the 25% cap), the event period, and the clock
-and port names of the limits. The grade has no final run yet, so the table
-names the checks and runs that cover each case and gives no measured figure.
+and port names of the limits. The figures are those of the record run of
+release 1.3 (commit cccf34c) and of the project's checks on it.
 
 .. list-table::
    :header-rows: 1
@@ -342,17 +342,17 @@ names the checks and runs that cover each case and gives no measured figure.
      - medium
      - An early version of the limits scaled the AXI4-Lite budget to 909 ps outside the block at 1,818 ps. The chip's AXI side was built against the block's 1.0 ns, so its path would take 1,000 + 879 + 30 = 1,909 ps in a 1,818 ps cycle, and the grade would not drop in.
      - The AXI4-Lite budget keeps its 1.0 ns outside, as the track and result budgets keep theirs, which leaves 788 ps inside the block after the 30 ps uncertainty.
-     - Sign-off's sdc and timing checks of vrf_1100 against its limits.
+     - Sign-off's sdc and timing checks of vrf_1100 against its limits: the AXI4-Lite ports meet their budget, with setup at SS of +48.4 ps over the whole grade.
    * - R36
      - medium
      - Synthesis at 909 ps picks faster adders and multipliers and grows the area at the start of placement. At 5% more the start is about 56.6% against 54% +- 0.5%. Release 1.1 started at 53.9%, so only about 1% of growth fits.
      - The starting utilization is held at 54% +- 0.5% by the grade's floorplan check. Time is found first in repair, threshold voltage and placement, and a miss is listed as pending at sign-off with its figure.
-     - The project's floorplan check on the grade's placed database, in CI and in make signoff.
+     - The project's floorplan check on the grade's placed database, in CI and in make signoff: 54.13% at placement start. Synthesis at the highest effort grew the cells by 0.5% over release 1.2's, where the default effort grew them by 4.2%.
    * - R37
      - medium
      - The locked layout constraints bound the loop to 945 ps, 55 ps under 1,000 ps. At 909 ps that bound is 36 ps longer than the period, so a loop path of 900 ps meets 945 - 30 in the layout and is left alone, then fails sign-off by 909 - 30 - 900 = -21 ps.
      - The grade has func, shift and layout constraints of its own, with every bound and exception restated at 909 ps and its reason given. The loop bound is 854 ps.
-     - The project's loop check at SS and FF on the grade's layout; sign-off's timing of vrf_1100.
+     - The project's loop check at SS and FF on the grade's layout (setup +122.4 ps at SS, hold +89.4 ps at SS and +41.3 ps at FF); sign-off's timing of vrf_1100.
    * - R38
      - low
      - Release 1.2 is not signed off (vrf_pivot_eco is OPEN in a record run and FAIL in a release run, on its equivalence row), so a recipe that stops at the first failing configuration would never judge vrf_1100 in the release run.
@@ -362,4 +362,4 @@ names the checks and runs that cover each case and gives no measured figure.
      - low
      - The plan took the starting gap from release 1.1, +59.6 ps at 1.0 GHz and so -31 ps at 909 ps. The grade builds the release 1.2 function, whose fail decisions D2 and D1 are at +55.6 and +59.4 ps on the ECO layout, so the gap is about -35 ps, and those cones were not among the paths to work.
      - The gap is taken as about -35 ps, and the fail decisions join the lane and refit multipliers and the solver's operands among the cones to work.
-     - The worst setup paths at SS of the grade's placed and final layouts in its run records.
+     - The worst setup paths at SS of the grade's placed and final layouts in its run records: the fail decisions D0, D1 and D2 have +188.8, +81.6 and +80.2 ps on the final layout, and the worst paths are the lane multipliers and the result input res_ready (+48.4 ps).

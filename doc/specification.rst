@@ -812,6 +812,7 @@ macro placement, memory clock gates, scan (16 chains) and the clock-tree
 plan are release 1.1's. The starting utilization stays 54% +- 0.5% (54.1% at
 the grade's first floorplan). SLVT cells, which release 1.1 bars, are
 allowed on critical paths in the grade, within the cap of 25% of all cells,
-and an ECO stage on the routed database repairs the last violations. A path
-that cannot close without an RTL change is listed as pending at sign-off
-with its path and slack.
+and the flow's ECO stage on the routed database is where the last
+violations are repaired (it made no edit on the grade's layout, which met
+every target after routing). A path that cannot close without an RTL change
+is listed as pending at sign-off with its path and slack.

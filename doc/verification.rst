@@ -333,6 +333,30 @@ These parts of the change are not covered:
   fault of the threshold between 2^22 and 2^26 would not be seen.
 - Negative pivots with n above 8 occur in about two slots of the run.
 
+Release 1.3
+-----------
+
+The speed grade ``vrf_1100`` runs the patched bench of release 1.2 with no
+change to its text. make generates the grade's design description from the
+patched one, with clk at 0.909 ns and aclk at 1.818 ns, and adds
+``+period_ns=0.909`` to each of its eleven runs, so every run, the workload
+that gives the activity for power included, runs at 1.1 GHz. The bench
+counts cycles, so its results, throughput figures and event period are the
+same as at 1.0 GHz (0.501 in both passes, an event period of 688 cycles,
+five one-vertex events with 1,135 results). Only the limits that it
+measures in time scale with the period, such as the wait for the first AXI
+access after reset.
+
+Sign-off's configuration of the grade, ``signoff/vrf_1100.toml``, runs every
+run on the patched RTL, on the grade's own synthesized netlist and on its
+final netlist, from three random starts and from all ones, and the mutants
+and coverage on the patched RTL. In the grade's second layout run the
+mutants check caught 26 of 30 and 19 of 20, with the same five survivors as
+releases 1.1 and 1.2 (mutants 6, 18, 26, 28 and 91 above), and coverage was
+99.9% of lines and 98.6% of branches. The project's start from X runs on
+the grade's final netlist, the shift simulation on all 16 of its chains,
+and the memory clock check at 909 ps.
+
 Readings of the specification
 -----------------------------
 

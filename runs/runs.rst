@@ -29,4 +29,8 @@ ECO, logic for speed (none)     final      +45.8     0         +9.5       0     
 ECO sign-off (ca668e6)          sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
 record run 1.2 (4e856ec)        sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
 release 1.2 (f3ac219)           sign-off   +55.6     0         +8.2       0         0    63,527  9,342      release_1_2.rst
+grade synthesis (f27d840)       synthesis  -2.0      -         -          -         -    55,065  7,817      grade_layout.rst
+grade first layout (f27d840)    sign-off   +47.3     0         +13.2      0         0    63,817  9,428      grade_layout.rst
+grade pins kept (fe00a6a)       sign-off   +48.4     0         +9.8       0         0    61,389  9,213      grade_layout.rst
+record run 1.3 (cccf34c)        sign-off   +48.4     0         +9.8       0         0    61,389  9,213      release_1_3.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================

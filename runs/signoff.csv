@@ -22,6 +22,29 @@ vrf,setup_slack_ns,0.05962
 vrf,synth_cells,55223
 vrf,timed_endpoints,41650
 vrf,wire_length_um,417365
+vrf_1100,bench_cycles,21697
+vrf_1100,bench_event_period_cycles,688
+vrf_1100,bench_one_vertex_events,5
+vrf_1100,bench_one_vertex_pass1_tracks_per_cycle,0.502
+vrf_1100,bench_one_vertex_pass2_tracks_per_cycle,0.5
+vrf_1100,bench_one_vertex_results,1135
+vrf_1100,bench_pass1_tracks_per_cycle,0.501
+vrf_1100,bench_pass2_tracks_per_cycle,0.501
+vrf_1100,bench_workload_end_ns,19653.3
+vrf_1100,bench_workload_start_ns,14122.3
+vrf_1100,cell_area_um2,9213.09
+vrf_1100,core_area_um2,26956.1
+vrf_1100,die_area_um2,28484.1
+vrf_1100,excepted_endpoints,64
+vrf_1100,exceptions,8
+vrf_1100,hold_slack_ns,0.009761
+vrf_1100,max_delays_ns,1.209
+vrf_1100,period_ns,0.909
+vrf_1100,power_mw,63.3597
+vrf_1100,setup_slack_ns,0.048389
+vrf_1100,synth_cells,55055
+vrf_1100,timed_endpoints,41670
+vrf_1100,wire_length_um,429494
 vrf_pivot_eco,bench_cycles,21697
 vrf_pivot_eco,bench_event_period_cycles,688
 vrf_pivot_eco,bench_one_vertex_events,5
