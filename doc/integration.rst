@@ -106,8 +106,8 @@ Shift mode
 - In release 1.1 chains 0 to 13 hold 651 flops, chain 14 649 and chain 15
   112. Release 1.2 adds PIVOT_MIN's five flops to chains 8 and 9, which then
   hold 653 and 654 flops, so chain 9 no longer inverts a bit from end to end.
-  The speed grade's chains are stitched in the grade's layout, so their
-  lengths and inversions are taken from the grade's netlist view.
+  The speed grade's chains are stitched in its own layout: chains 0 to 13
+  hold 652 flops, chain 14 640 and chain 15 112 (record run of release 1.3).
 - scan_en opens every register clock gate and holds the memories' chip
   enables low while it is high, so the memories keep their contents during a
   shift. The 14 memory clock gates stay closed then, and the memories get no
@@ -164,9 +164,10 @@ The macro's cell name stays ``vrf`` in both levels. The grade's views have
 the file names of the 1.0 GHz block's, and its timing models the same
 library names (``vrf_slow`` and ``vrf_fast``). The views of the two levels
 must not be mixed, because a chip that reads the layout of one level and
-the timing of the other checks a block that is not the one placed. Every view of a chip build is taken from
-one folder: ``build/flow/views`` or ``build/eco/views`` for the 1.0 GHz
-block, ``build/grade/views`` for the grade.
+the timing of the other checks a block that is not the one placed. Every
+view of a chip build is taken from one folder: ``build/flow/views`` or
+``build/eco/views`` for the 1.0 GHz block, ``build/grade/views`` for the
+grade.
 
 Figures that rest on typical-only memory views
 ----------------------------------------------
