@@ -23,11 +23,27 @@ record, ``--record``    cccf34c   ``SIGNOFF PASS vrf: 28 passed; not applicable:
 
                                   ``SIGNOFF PASS vrf_1100: 29 passed; not applicable: antenna, rebuilt,
                                   levels, faults, record``
+release, ``--release``  035fbb6   ``SIGNOFF PASS vrf: 29 passed; not applicable: frozen, antenna,
+                                  rebuilt, levels, faults``
+
+                                  ``SIGNOFF FAIL vrf_pivot_eco (not signed off): 29 passed; failed:
+                                  equiv; not applicable: antenna, rebuilt, levels, faults``
+
+                                  ``SIGNOFF PASS vrf_1100: 30 passed; not applicable: antenna, rebuilt,
+                                  levels, faults``
 ======================  ========  =====================================================================
 
-The record run gave the grade's figures that ``runs/signoff.csv`` now holds
-for sign-off's record check; those of vrf and vrf_pivot_eco were unchanged.
-The whole ``make signoff`` took 62 minutes at 8 threads.
+Release 1.3 is commit 035fbb6, and the grade is signed off. The record run
+gave the grade's figures that ``runs/signoff.csv`` holds for sign-off's
+record check; those of vrf and vrf_pivot_eco were unchanged. The release run
+gave the same figures, within the record's for all three designs (sign-off's
+record check, 25 of 25 items for each). A release run admits no open item,
+so release 1.2's equivalence row in ``signoff/pending`` fails vrf_pivot_eco
+there, where the record run had it open, as in release 1.2; the grade is
+judged by its own verdict. The whole ``make signoff`` took 62 minutes for the
+record and 64 for the release, at 8 threads, and kept running after
+vrf_pivot_eco's failure to sign off the grade, so the target exits 1 on that
+row alone.
 
 Both runs were made with ``make signoff`` in fresh clones next to the other
 checkouts, with ``build`` linked to an empty folder, so that the lock check

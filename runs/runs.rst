@@ -33,4 +33,5 @@ grade synthesis (f27d840)       synthesis  -2.0      -         -          -     
 grade first layout (f27d840)    sign-off   +47.3     0         +13.2      0         0    63,817  9,428      grade_layout.rst
 grade pins kept (fe00a6a)       sign-off   +48.4     0         +9.8       0         0    61,389  9,213      grade_layout.rst
 record run 1.3 (cccf34c)        sign-off   +48.4     0         +9.8       0         0    61,389  9,213      release_1_3.rst
+release 1.3 (035fbb6)           sign-off   +48.4     0         +9.8       0         0    61,389  9,213      release_1_3.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
