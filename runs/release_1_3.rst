@@ -45,6 +45,46 @@ record and 64 for the release, at 8 threads, and kept running after
 vrf_pivot_eco's failure to sign off the grade, so the target exits 1 on that
 row alone.
 
+Sign-off's checks of the grade in the release run:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  frozen       4 of 4 items passed, 103 s
+   PASS  design       14 of 14 items passed, 103 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  crossings    4 of 4 items passed, 154 s
+   PASS  parasitics   3 of 3 items passed, 157 s
+   PASS  electrical   13 of 13 items passed, 157 s
+   PASS  slack        42 of 42 items passed, 162 s
+   PASS  corners      11 of 11 items passed, 164 s
+   PASS  lvs          7 of 7 items passed, 203 s
+   PASS  coverage     3 of 3 items passed, 450 s
+   PASS  bench        15 of 15 items passed, 502 s
+   PASS  exceptions   3 of 3 items passed, 524 s
+   PASS  clocks       16 of 16 items passed, 524 s
+   PASS  constrained  19 of 19 items passed, 524 s
+   PASS  sdc          21 of 21 items passed, 524 s
+   PASS  macros       19 of 19 items passed, 570 s
+   PASS  power        4 of 4 items passed, 627 s
+   PASS  routing      6 of 6 items passed, 637 s
+   PASS  gatesim      22 of 22 items passed, 700 s
+   PASS  ir           2 of 2 items passed, 755 s
+   PASS  drc          3 of 3 items passed, 780 s
+   PASS  mutants      2 of 2 items passed, 850 s
+   PASS  rtl          7 of 7 items passed, 930 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS vrf_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Both runs were made with ``make signoff`` in fresh clones next to the other
 checkouts, with ``build`` linked to an empty folder, so that the lock check
 applied. ``make signoff`` rebuilds the three designs, runs every project
@@ -95,27 +135,29 @@ Memory clock-pin slew, SS and FF    77.7 ps, 34.6 ps        77.5 ps, 34.6 ps
 
 The five worst setup paths at SS, by sign-off:
 
-=====  ===================================================================  ==========
-Grade  Path                                                                 Slack
-=====  ===================================================================  ==========
-1.1    ``lane[0].u_lane.y_operand[8]`` to ``lane[0].u_lane.y_product[30]``  +59.6 ps
-1.1    ``lane[1].u_lane.z_operand[4]`` to ``lane[1].u_lane.z_product[33]``  +60.3 ps
-1.1    ``lane[1].u_lane.z_operand[4]`` to ``lane[1].u_lane.z_product[27]``  +61.2 ps
+=====  ======================================================================  ==========
+Grade  Path                                                                    Slack
+=====  ======================================================================  ==========
+1.1    ``lane[0].u_lane.y_operand[8]`` to ``lane[0].u_lane.y_product[30]``     +59.6 ps
+1.1    ``lane[1].u_lane.z_operand[4]`` to ``lane[1].u_lane.z_product[33]``     +60.3 ps
+1.1    ``lane[1].u_lane.z_operand[4]`` to ``lane[1].u_lane.z_product[27]``     +61.2 ps
 1.1    ``refit[1].u_refit.b_factor[1]`` to ``refit[1].u_refit.b_product[13]``  +62.0 ps
-1.1    ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[16]``  +63.7 ps
-1100   ``res_ready`` to ``u_output.stored[3]``                              +48.4 ps
-1100   ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[22]``  +50.7 ps
-1100   ``res_ready`` to ``u_output.stored[2]``                              +51.9 ps
-1100   ``lane[0].u_lane.c_factor[1]`` to ``lane[0].u_lane.c_product[18]``   +52.5 ps
-1100   ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[29]``  +53.2 ps
-=====  ===================================================================  ==========
+1.1    ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[16]``     +63.7 ps
+1100   ``res_ready`` to ``u_output.stored[3]``                                 +48.4 ps
+1100   ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[22]``     +50.7 ps
+1100   ``res_ready`` to ``u_output.stored[2]``                                 +51.9 ps
+1100   ``lane[0].u_lane.c_factor[1]`` to ``lane[0].u_lane.c_product[18]``      +52.5 ps
+1100   ``lane[0].u_lane.z_operand[1]`` to ``lane[0].u_lane.z_product[29]``     +53.2 ps
+=====  ======================================================================  ==========
 
 The lane and refit multipliers stay the worst register paths. In the grade
 the result input ``res_ready``, whose budget keeps its 500 ps outside and so
 has 409 ps inside, joins them. The three fail decisions of the release 1.2
-function, which the plan counted among the cones to work, have room at 909
-ps. By the project's timing session on the grade's layouts (slow corner,
-func constraints):
+function, which review case R39 counts among the cones to work, have room at
+909 ps. These figures come from a session of ``scripts/layout_timing.tcl``
+(the loop check's set-up) on each DEF of the grade with its func constraints
+at the slow corner, followed by ``report_checks`` on the six worst clk
+endpoints and on the D pins of the three fail registers:
 
 ==================  =======================  =======================
 Endpoint            Placed (ideal clocks)    Final (extracted)
