@@ -3,6 +3,7 @@ include Makefile.flow
 include Makefile.checks
 include Makefile.eco
 include Makefile.grade
+include Makefile.compact
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff

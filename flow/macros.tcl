@@ -45,12 +45,24 @@ lassign [memory_size u_phi_table.u_macro] table_width table_height
 place_memory u_phi_table.u_macro $core_x0 [expr {$core_y1 - $table_height}] MY
 place_memory u_weight_table.u_macro $core_x0 $core_y0 MY
 
+# POSITIONS
+# Release 1.1 places the bank channel and the east block by fractions of its core width. A level with an
+# outline of its own gives both from a width budget, in um from the core's west edge: MACRO_CHANNEL_X
+# for the centre of the bank channel and MACRO_EAST_X for the east edge of the gain table.
+proc macro_position {name fraction} {
+  upvar core_x0 core_x0 core_width core_width
+  if {[info exists ::env($name)]} {
+    return [expr {$core_x0 + $::env($name)}]
+  }
+  expr {$core_x0 + $fraction * $core_width}
+}
+
 # SUM BANKS
-# Two columns of two at 46% of the core width, around a 16 um channel that holds the adders and the
-# forwarding of the vertex-sum loop. The left column turns its pins east into the channel, the right
-# column keeps them west.
+# Two columns of two, by default at 46% of the core width, around a 16 um channel that holds the adders
+# and the forwarding of the vertex-sum loop. The left column turns its pins east into the channel, the
+# right column keeps them west.
 set channel 16.0
-set channel_x [expr {$core_x0 + 0.46 * $core_width}]
+set channel_x [macro_position MACRO_CHANNEL_X 0.46]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -69,14 +81,14 @@ foreach bank $banks spot $spots {
 }
 
 # EAST BLOCK
-# About 66 um wide, with its east edge at 85% of the core width, which leaves the refit lanes and the
-# output room below the keep-out. From east to west: the gain table above the vertex memory with pins
+# About 66 um wide, with its east edge by default at 85% of the core width, which leaves the refit lanes
+# and the output room below the keep-out. From east to west: the gain table above the vertex memory with pins
 # east, a 16 um channel for the read registers of the event buffers, then event buffer 1 with pins east
 # into the channel and event buffer 0 back to back with it, pins west toward the centre. The two buffers
 # stand one halo apart, because their M4 obstructions closer than that break the M4 spacing rule.
 lassign [memory_size u_event_buffer_0.u_macro] buffer_width buffer_height
 lassign [memory_size u_vertex_memory.u_macro] vertex_width vertex_height
-set east_x [expr {$core_x1 - 0.15 * $core_width}]
+set east_x [macro_position MACRO_EAST_X 0.85]
 set buffer_y [expr {$middle_y - $buffer_height / 2}]
 set gain_x [expr {$east_x - $table_width}]
 set gain_y [expr {$buffer_y + $buffer_height - $table_height}]

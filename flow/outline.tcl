@@ -29,12 +29,14 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # The outline was sized at the first two-lane synthesis for the cells after scan replacement and the
-# macros at 54%, and is fixed since RTL freeze. With a core of 2h + 2m by h and a margin m, the die is
+# macros at 54%, and is fixed since RTL freeze: a core of 426 rows. A level with an outline of its own
+# gives its row count as OUTLINE_CORE_ROWS. With a core of 2h + 2m by h and a margin m, the die is
 # 2h + 4m by h + 2m, which is 2:1. A margin of 2.16 um keeps the core origin on the row grid (0.27 um)
 # and on the M4 tracks (0.048 um), so that macros placed on whole rows keep their pins on track.
 set margin 2.16
-set core_width 234.36
-set core_height 115.02
+set rows [expr {[info exists ::env(OUTLINE_CORE_ROWS)] ? $::env(OUTLINE_CORE_ROWS) : 426}]
+set core_height [expr {$rows * 0.27}]
+set core_width [expr {2.0 * $core_height + 2.0 * $margin}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 

@@ -1,0 +1,24 @@
+# Release 1.1's settings, read first, and the derivative's own after them
+include flow/config.mk
+
+# OUTLINE
+# 379 rows of 0.27 um: a core of 208.98 x 102.33 um and a die of 213.30 x 106.65 um (22,748.4 um2), the
+# largest 2:1 outline with release 1.1's margin under 0.80 of release 1.1's die.
+export OUTLINE_CORE_ROWS = 379
+
+# MACROS
+# From the width budget of the specification's compact floorplan, in um from the core's west edge: the
+# west tables with halo and strip take 18.87 um, the bank block 34.88 um, the east block 71.47 um, and the
+# three logic columns share the remaining 83.76 um in release 1.1's proportions (65.5%, 4.2%, 30.3%).
+export MACRO_CHANNEL_X = 91.19
+export MACRO_EAST_X = 181.49
+
+# PINS
+# Each signal pin keeps its edge, layer, shape and place in the order of the placed release 1.1 layout.
+export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl
+export FROZEN_PINS_DEF = build/flow/placed.def
+
+# PLACEMENT
+# The rows left after halos, strips and the keep-out hold the cells at about 64% at the start and 69% at
+# the end; the target density stands above the end figure with margin.
+export PLACE_DENSITY = 0.76
