@@ -54,12 +54,20 @@ if {$::env(CHECK_PART) eq "start"} {
   }
   set core_area [expr {double([$core dx]) * [$core dy]}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  report [expr {abs($utilization - 54.0) <= 0.5}] [format \
-    "utilization at placement start %.2f%% is 54 +- 0.5%% (with taps %.2f%%)" \
-    $utilization [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]
+  set target $::env(CHECK_UTILIZATION)
+  report [expr {abs($utilization - $target) <= 0.5}] [format \
+    "utilization at placement start %.2f%% is %g +- 0.5%% (with taps %.2f%%)" \
+    $utilization $target [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]
   puts "CHECK DONE"
   exit
 }
+
+# DIE
+lassign $::env(CHECK_DIE) wanted_width wanted_height
+set wanted_width [expr {round($wanted_width * $dbu)}]
+set wanted_height [expr {round($wanted_height * $dbu)}]
+report [expr {$die_width == $wanted_width && $die_height == $wanted_height}] \
+  "die [um $die_width] x [um $die_height] um is [um $wanted_width] x [um $wanted_height] um"
 
 # KEEP-OUT
 # 20 x 20 um at the die's northeast corner: a hard placement blockage, an obstruction on each of M1 to M7,
@@ -356,6 +364,25 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {$scan_flops > 0 && $enable_faults == 0}] "every scan flop's SE is driven from scan_en ($enable_faults are not)"
+
+# SUPPLIES
+# Every power and ground pin of every cell and macro on the VDD or VSS net
+set supply_pins 0
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    incr supply_pins
+    set net [$iterm getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
+  "every one of $supply_pins supply pins on VDD or VSS ([llength $unconnected] are not: [lrange $unconnected 0 4])"
 
 # ROUTING LAYERS
 # The flow's settings route signals on M1 (pin access) and M2 to M7. A settings file may include another
