@@ -36,7 +36,9 @@ early: $(FLOW_DIR)/placed.def
 # Function with coverage and mutants, the release 1.2 patch and its bench, the memory clock gates, the flow
 # through placement, the floorplan rules, equivalence of the placed netlist with the RTL, and the
 # constraints on the placed design; then the speed grade's bench at 909 ps, its flow through placement,
-# floorplan rules, equivalence and constraints
+# floorplan rules, equivalence and constraints; last, the compact derivative's flow through placement,
+# floorplan rules with its supply pins, equivalence and constraints. Its bench is the release 1.2 patch's
+# at the same clock, which runs above.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-src
@@ -52,17 +54,23 @@ ci:
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory grade-early
+	$(MAKE) --no-print-directory compact-place
+	$(MAKE) --no-print-directory compact-check-floorplan
+	$(MAKE) --no-print-directory compact-equiv
+	$(MAKE) --no-print-directory compact-early
 
 # SIGN-OFF
-# From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO and of the
-# speed grade, then the project's own checks, the sign-off command on the three designs, and the ECO's
-# margins against release 1.1. Each runs whatever the others give, and the target fails if any failed.
-signoff: views eco-views grade-views
+# From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO, of the
+# speed grade and of the compact derivative, then the project's own checks, the sign-off command on the
+# four designs, and the ECO's margins against release 1.1. Each runs whatever the others give, and the
+# target fails if any failed.
+signoff: views eco-views grade-views compact-views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco-margins || status=1; \
 	exit $$status
 

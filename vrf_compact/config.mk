@@ -13,6 +13,12 @@ export OUTLINE_CORE_ROWS = 379
 export MACRO_CHANNEL_X = 91.19
 export MACRO_EAST_X = 181.49
 
+# The rows stop 2.16 um short of each macro's south and north edges, twice release 1.1's halo. On the
+# first placements global routing was left a track over at the south-west corner of the west bank column,
+# in its 1.08 um halo, where the solver's nets turn around the column; the taller halo gives those turns
+# tracks with no cell pins under them.
+export MACRO_ROWS_HALO_Y = 2.16
+
 # PINS
 # Each signal pin keeps its edge, layer, shape and place in the order of the placed release 1.1 layout.
 export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl
