@@ -9,7 +9,8 @@ release 1.1, the gates on the memory clock pins and power at full rate,
 added R12 to R15, and a review of that change added R16 to R20. The plan of
 release 1.2, the PIVOT_MIN register as a functional ECO, added R21 to R26,
 and a review of that change added R27 to R34. The plan of release 1.3, the
-1.1 GHz speed grade, added R35 to R39. Each finding
+1.1 GHz speed grade, added R35 to R39, and the plan of release 1.4, the
+compact derivative, added R40 to R44. Each finding
 below is fixed in the specification, and the table gives the test or run
 that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
@@ -363,3 +364,49 @@ release 1.3 (commit cccf34c) and of the project's checks on it.
      - The plan took the starting gap from release 1.1, +59.6 ps at 1.0 GHz and so -31 ps at 909 ps. The grade builds the release 1.2 function, whose fail decisions D2 and D1 are at +55.6 and +59.4 ps on the ECO layout, so the gap is about -35 ps, and those cones were not among the paths to work.
      - The gap is taken as about -35 ps, and the fail decisions join the lane and refit multipliers and the solver's operands among the cones to work.
      - The worst setup paths at SS of the grade's placed and final layouts in its run records: the fail decisions D0, D1 and D2 have +188.8, +81.6 and +80.2 ps on the final layout, and the worst paths are the lane multipliers and the result input res_ready (+48.4 ps).
+
+
+Release 1.4
+-----------
+
+Cases R40 to R44 come from a reading of the plan of release 1.4, the
+derivative ``vrf_compact`` that builds the release 1.2 function at 1.0 GHz
+in a smaller outline of its own with release 1.1's ports, edges and pin
+order, and of the derivative's limits. The figures of the final layout
+(slack, power, drop and the SLVT share) are given in the run record of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R40
+     - high
+     - The plan left the start utilization to what the outline gives, and its floorplan check compared the outline script with itself, so a synthesis 5% larger would still pass. The requirements' 54% cannot hold in this outline, since 0.54 x 21,385 = 11,548 um2 against about 14,400 um2 of cells and macros.
+     - The derivative's specification fixes its die (213.30 x 106.65 um) and its start (67.2% +- 0.5%), and its floorplan check holds both.
+     - The project's floorplan check on the derivative's placed database in CI and in make signoff (start 67.22%), seen to fail in tests/cases/floorplan_compact_bad.
+   * - R41
+     - medium
+     - Release 1.1 places the bank channel and the east block by fractions of the core width. In this core event buffer 0 (110.39 to 127.11 um) then overlaps sum banks 2 and 3 (104.13 to 112.49 um) by 2.1 um, and by 5.3 um with halos and strips.
+     - The positions come from a width budget before the first placement, and are then adjusted from its congestion map and worst paths.
+     - Sign-off's placement and macros checks, and the layout record of the derivative.
+   * - R42
+     - medium
+     - After halos, keep-out and strips the rows hold about 13,200 um2, so the cells fill them to 64% at the start and about 69% at the end (49% in release 1.1). The released target density of 0.60 is below the start.
+     - The target density is 0.76, derived from the free rows, and the hold-buffer strips are sized from the macros' input counts. The layout record gives the density at the start and at the end.
+     - The placement and global-route records, with no overflow before detailed routing, and sign-off's slack and routing checks.
+   * - R43
+     - medium
+     - A power goal of 56.9 mW would leave 0.02 mW over release 1.2. Only the logic's 19.5 mW moves with the layout, and shorter wires save about 0.5 mW while 10% SLVT and upsizing cost about 0.9 mW.
+     - The goal is 58.0 mW, within 2% of release 1.2, and SLVT is used only where a path needs it.
+     - Sign-off's power goal in the workload window and the project's SLVT check by unit, with both figures in the run record of release 1.4.
+   * - R44
+     - low
+     - A core of 102.4 um is 379.3 rows, and rounding up to 380 rows misses the area goal by 76.5 um2. On the 2.16 um grid the gap between the west tables is 16.32 um, not 18 um.
+     - 379 rows and a die of 213.30 x 106.65 um. The west gap of 16.32 um leaves a pin window of about 12.3 um for the 98 track pins.
+     - Sign-off's die_area_um2 goal and the floorplan check's die rule.

@@ -7,7 +7,10 @@ must provide around the macro. The ports and registers are described in the
 Luckau-VRF interface description, and the design in the Luckau-VRF
 specification. Release 1.3 adds a 1.1 GHz speed grade, ``vrf_1100``, which
 takes the place of the 1.0 GHz block without any change around it (section
-Speed grade vrf_1100).
+Speed grade vrf_1100). Release 1.4 adds ``vrf_compact``, the 1.0 GHz
+function in a macro of 213.30 x 106.65 um, which keeps the ports and the
+order of the pins along each edge but moves the pins (section Compact
+derivative vrf_compact).
 
 Views
 -----
@@ -16,8 +19,11 @@ Views
 ``build/flow/views``, and ``make eco-views`` those of release 1.2, the ECO
 layout with PIVOT_MIN, into ``build/eco/views``, in the same way and under
 the same names. ``make grade-views`` builds those of the speed grade into
-``build/grade/views``, again under the same names. The ports, pins and
-outline of the three are the same. Each corner's parasitics and timing model
+``build/grade/views``, again under the same names, and ``make
+compact-views`` those of the compact derivative into ``build/compact/views``.
+The ports of the four are the same. The pins and outline of the first three
+are the same, and the derivative has an outline and pin positions of its
+own. Each corner's parasitics and timing model
 are written in a layout session of their own, with only that corner's
 libraries loaded, so that the fast model never takes the slow corner's
 delays.
@@ -43,7 +49,8 @@ File                   Corner, mode  How it is made
 The timing models are written from constraints without ``set_driving_cell``,
 so that no arc carries the chip's port buffer. The speed grade's SDC and
 timing models come from the grade's constraints, with clk at 909 ps and aclk at
-1,818 ps. The memories have a typical view only, so every path through them
+1,818 ps, and the derivative's from the locked constraints of the 1.0 GHz
+block. The memories have a typical view only, so every path through them
 in the models rests on that view.
 
 Pins
@@ -108,6 +115,8 @@ Shift mode
   hold 653 and 654 flops, so chain 9 no longer inverts a bit from end to end.
   The speed grade's chains are stitched in its own layout: chains 0 to 13
   hold 652 flops, chain 14 640 and chain 15 112 (record run of release 1.3).
+  The compact derivative's chains are stitched in its own layout too, and
+  their lengths are given in the run record of release 1.4.
 - scan_en opens every register clock gate and holds the memories' chip
   enables low while it is high, so the memories keep their contents during a
   shift. The 14 memory clock gates stay closed then, and the memories get no
@@ -128,10 +137,11 @@ Supply and keep-out
 - The drop was analysed with the chip's bumps as source points on the M9
   straps: for VDD at x = 17.16, 57.16, 97.16, 137.16, 177.16 and 217.16 um,
   for VSS at x = 27.16, 67.16, 107.16, 147.16, 187.16 and 227.16 um, each in
-  rows at y = 20, 60 and 100 um of the macro. A chip whose bumps lie
-  elsewhere must repeat the analysis. The chip's own drop adds to the
-  block's, so the chip's share of the 3% limit is what the block leaves.
-  Power and drop are taken over eight back-to-back events at the full lane
+  rows at y = 20, 60 and 100 um of the macro. The compact derivative has
+  the five columns of each rail that fall inside its die, 15 points a rail.
+  A chip whose bumps lie elsewhere must repeat the analysis. The chip's own
+  drop adds to the block's, so the chip's share of the 3% limit is what the
+  block leaves. Power and drop are taken over eight back-to-back events at the full lane
   rate, the bench's workload window, which is the block's busiest sustained
   activity.
 - The 20 x 20 um area at the northeast corner of the macro holds no cells, no
@@ -167,7 +177,57 @@ must not be mixed, because a chip that reads the layout of one level and
 the timing of the other checks a block that is not the one placed. Every
 view of a chip build is taken from one folder: ``build/flow/views`` or
 ``build/eco/views`` for the 1.0 GHz block, ``build/grade/views`` for the
-grade.
+grade and ``build/compact/views`` for the compact derivative.
+
+Compact derivative vrf_compact
+------------------------------
+
+The derivative is the release 1.2 function at 1.0 GHz in a smaller outline.
+It takes the place of the 1.0 GHz block in the chip's floorplan, but the
+chip must move its wires to the new pin positions.
+
+These change for the chip:
+
+- The macro is 213.30 x 106.65 um (22,748.4 um2, 0.799 of release 1.1's),
+  and the LEF's SIZE says so.
+- Every signal pin has a new position along its edge. The positions scale
+  with the edge's length and are snapped to the layer's tracks, and the
+  track pins stay between the two west tables.
+- The drop is analysed with 15 bump points a rail, the ones of release 1.1
+  that fall inside the die, in place of 18 (section Supply and keep-out).
+
+=====  ============================  =====  ==================  ==================
+Edge   Pins                          Layer  vrf_compact (um)    Release 1.1 (um)
+=====  ============================  =====  ==================  ==================
+west   98 track pins (trk_*)         M4     49.116 to 58.428    62.124 to 71.436
+east   66 result pins (res_*)        M4     21.756 to 41.292    24.300 to 46.092
+south  157 clock, reset, AXI4-Lite   M5     34.524 to 206.364   38.604 to 230.892
+       and scan pins
+=====  ============================  =====  ==================  ==================
+
+These stay as in release 1.1:
+
+- the ports, their names and directions, and each pin's layer, shape, edge
+  and place in the order along its edge,
+- the port budgets outside the block, the clocks (1.0 GHz and 500 MHz from
+  one source, at most 20 ps between the pins) and the func and shift modes,
+- the 16 scan chains with their ports and clocks,
+- the memory views, the M8 and M9 strap plan and the monitor keep-out of
+  20 x 20 um at the northeast corner.
+
+The chip's wires to the moved pins change length, and the chip must time
+them against the same budgets outside the block. Sign-off holds the ports
+and the pin order against the rebuilt release 1.1 layout. The project's LEF
+check (``make compact-check-lef``) compares the derivative's abstract with
+release 1.1's by pin name, direction, use, layer, edge and order along each
+edge, and its size with 213.30 x 106.65 um.
+
+``make compact-views`` builds the hand-off views into
+``build/compact/views`` under the names of the table in section Views: GDS,
+LEF, the netlist, SPEF and SDC, and the Liberty models at SS and FF, each
+corner written in a session of its own. The macro's cell name stays
+``vrf``, so a chip build must take every view from that one folder and
+must not mix them with those of another level.
 
 Figures that rest on typical-only memory views
 ----------------------------------------------

@@ -8,7 +8,9 @@ sees one crossing in 24: an event of up to 32 vertex candidates and 256 tracks
 every 600 cycles. We process an event in two passes around a vertex solve, and
 we keep two events in flight so that pass one of event N+1 overlaps the solve
 and pass two of event N. Release 1.3 adds a 1.1 GHz speed grade of the same
-function, ``vrf_1100`` (section Speed grade vrf_1100).
+function, ``vrf_1100`` (section Speed grade vrf_1100). Release 1.4 adds
+``vrf_compact``, the same function at 1.0 GHz in a smaller outline of its own
+(section Compact derivative vrf_compact).
 
 This document is the specification from which the RTL, the reference model
 and the testbench are written. The ports and registers are given in the
@@ -816,3 +818,210 @@ and the flow's ECO stage on the routed database is where the last
 violations are repaired (it made no edit on the grade's layout, which met
 every target after routing). A path that cannot close without an RTL change
 is listed as pending at sign-off with its path and slack.
+
+Compact derivative vrf_compact
+------------------------------
+
+The derivative ``vrf_compact`` is the release 1.2 function at 1.0 GHz in a
+smaller, fixed outline. Its source is release 1.1's RTL with the PIVOT_MIN
+patch, the patched copy that make writes for the ECO of release 1.2, and it
+is built anew from synthesis. No RTL is written for it. Function, ports,
+registers, clocks, modes and port budgets are those of release 1.2, and the
+locked func, shift, layout, common and ports constraints are used unchanged,
+since none of them holds a coordinate. The macro's cell name stays ``vrf``.
+
+``vrf`` keeps its outline of 238.68 x 119.34 um and its start of 54%. The
+outline, start and floorplan below belong to the derivative alone.
+
+Outline
+~~~~~~~
+
+The die must be 2:1 and at most 0.80 of release 1.1's 28,484.1 um2, which is
+22,787.3 um2. We keep release 1.1's margin of 2.16 um, so the core origin
+stays on the row grid and the M4 tracks, and make the core as wide as twice
+its height plus twice the margin, so the die is 2:1. The flow takes
+the row count from OUTLINE_CORE_ROWS (426 rows in release 1.1). At the goal
+the core would be 102.4 um tall, 379.3 rows, and we take 379.
+
+=================  =================  =================  =================
+Item               379 rows           380 rows           Release 1.1
+=================  =================  =================  =================
+core (um)          208.98 x 102.33    209.52 x 102.60    234.36 x 115.02
+core area (um2)    21,384.9           21,496.8           26,956.1
+die (um)           213.30 x 106.65    213.84 x 106.92    238.68 x 119.34
+die area (um2)     22,748.4           22,863.8           28,484.1
+against the goal   38.9 um2 under     76.5 um2 over
+=================  =================  =================  =================
+
+The die of 379 rows is 0.799 of release 1.1's.
+
+Start utilization
+~~~~~~~~~~~~~~~~~
+
+As in release 1.1, the start utilization is the area of the cells after scan
+replacement plus the macros over the core, at the start of placement. The
+derivative is
+synthesized at 1,000 ps at the highest effort. That effort gave 1.0% less
+cell area than the default effort (52,820 against 55,309 cells after
+synthesis) and more slack at placement (+18.7 against +12.4 ps at SS on the
+placement estimates).
+
+==============================  ==================  ==================
+Item (um2)                      Highest effort      Default effort
+==============================  ==================  ==================
+cells after synthesis           7,733.6             7,877.0
+scan growth (9,880 flops)       720.3               720.3
+macros                          5,920.1             5,920.1
+total                           14,374.0            14,517.4
+start utilization               67.2%               67.9%
+==============================  ==================  ==================
+
+The plan of the release estimated 14,590 um2, a start of 68.2%, from the
+speed grade's netlist at 909 ps (14,582.7 um2). The derivative does not use
+that netlist, so its start is fixed at 67.2% +- 0.5% from its own synthesis
+and not at the plan's 68.2%. The floorplan check (``make
+compact-check-floorplan``) holds the die at exactly 213.30 x 106.65 um and
+the start at 67.2% +- 0.5%. It reads 67.22% on the derivative (67.70% with
+the tap cells). Half a percent of the core is about 107 um2, so a synthesis
+that grows the cell area by more than about 100 um2 over this one fails the
+check.
+
+Density on the free rows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global placement sees only the rows that remain after the macros, the row
+halos, the keep-out and the hold-buffer strips.
+
+==============================  ==================  ==================
+Item                            vrf_compact         Release 1.1
+==============================  ==================  ==================
+free rows                       13,186.6 um2        18,969.5 um2
+movable cells at the start      8,444.1 um2
+density at the start            64.0%               45.3%
+density at the end              about 69 to 70%     about 49%
+target density (PLACE_DENSITY)  0.76                0.60
+==============================  ==================  ==================
+
+Release 1.1's target of 0.60 is below the derivative's start. The target of
+0.76 stands above the end figure with margin.
+
+The rows stop 2.16 um short of each macro's south and north edges
+(MACRO_ROWS_HALO_Y, 1.08 um in release 1.1), and 1.08 um short of its east
+and west edges as before. Global routing of the first placements was left
+one track over capacity at the south-west corner of the west bank column,
+where the solver's nets turn around the column, and the taller halo gives
+those turns tracks with no cell pins under them.
+
+Each macro has a hold-buffer strip beside its pins, sized for five BUFx2
+cells (0.0729 um2 each) per input at 60% over the macro's height.
+
+==========================  ======  ===========  ==========
+Macro                       Inputs  Height (um)  Strip (um)
+==========================  ======  ===========  ==========
+sum banks                   142     28.0         3.08
+event buffers               138     84.0         1.00
+phi, weight, gain tables    74      42.0         1.07
+vertex memory               53      11.2         2.87
+==========================  ======  ===========  ==========
+
+The strips take about 680 um2 in all.
+
+Floorplan regions
+~~~~~~~~~~~~~~~~~
+
+The regions are those of release 1.1, in the same west-to-east order.
+Release 1.1 placed the bank channel and the east block by fractions of the
+core width (0.46 W and 0.85 W). In this core that would put event buffer 0
+2.1 um over sum banks 2 and 3, so the derivative places them from a width
+budget across the 208.98 um core instead.
+
+================  ============================================================  ==========
+Part              Contents, west to east (um)                                   Width (um)
+================  ============================================================  ==========
+west tables       tables 16.72, halo 1.08, strip 1.07                           18.87
+logic column 1    input, lanes, solver                                          54.89
+bank block        halo 1.08, bank 8.36, channel 16 (adders and loop             34.88
+                  forwarding, strips inside), bank 8.36, halo 1.08
+logic column 2                                                                  3.53
+east block        strip 1.00, halo 1.08, event buffer 0 16.72, halo 1.08,       71.47
+                  event buffer 1 16.72, channel 16 (read registers), gain
+                  table 16.72, halo 1.08, strip 1.07
+logic column 3    refit lanes, output, under and beside the keep-out            25.34
+================  ============================================================  ==========
+
+Macros, halos and strips take 125.22 um. The logic columns share the other
+83.76 um in release 1.1's proportions of its 109 um (65.5%, 4.2% and
+30.3%). The settings put the bank channel's centre at 91.19 um
+(MACRO_CHANNEL_X) and the gain table's east edge at 181.49 um
+(MACRO_EAST_X) from the core's west edge. The macros stand on the 2.16 um
+grid in y, in release 1.1's orientations.
+
+================  ===========  =========================  =========================
+Macro             Orientation  vrf_compact (um)           Release 1.1 (um)
+================  ===========  =========================  =========================
+weight table      MY           2.16, 2.16                 2.16, 2.16
+phi table         MY           2.16, 60.48                2.16, 73.44
+sum banks 0, 1    MY           76.95, 23.76 and 51.84     93.58, 30.24 and 58.32
+sum banks 2, 3    R0           101.30, 23.76 and 51.84    117.94, 30.24 and 58.32
+event buffer 0    R0           116.37, 10.80              134.08, 17.28
+event buffer 1    MY           134.19, 10.80              151.90, 17.28
+gain table        MY           166.91, 51.84              184.63, 58.32
+vertex memory     MY           177.55, 36.72              195.26, 43.20
+================  ===========  =========================  =========================
+
+Positions are the lower-left corners in the die. The keep-out of 20 x 20 um
+stays at the die's northeast corner, as in release 1.1.
+
+Pins
+~~~~
+
+Every signal pin keeps its release 1.1 edge, layer, shape and place in the
+order along its edge, read from the placed release 1.1 layout. Along each
+edge the positions scale with the edge's length, are snapped to the layer's
+tracks at least two tracks apart, and a group that would leave its window
+is moved back into it.
+
+=====  ====================================================  =====  ==================  ==================
+Edge   Pins                                                  Layer  vrf_compact (um)    Release 1.1 (um)
+=====  ====================================================  =====  ==================  ==================
+west   98 track pins (trk_*), 0.096 um apart                 M4     49.116 to 58.428    62.124 to 71.436
+east   66 result pins (res_*), below the keep-out            M4     21.756 to 41.292    24.300 to 46.092
+south  157 pins: clocks and resets at the centre, AXI4-Lite  M5     34.524 to 206.364   38.604 to 230.892
+       and scan
+=====  ====================================================  =====  ==================  ==================
+
+On the 2.16 um grid the west tables leave a gap of 16.32 um, and the track
+pins' window, 2 um clear of each table, runs from 46.16 to 58.48 um (12.32
+um, 256 M4 tracks).
+
+Grid and bump points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid has release 1.1's layers and strap plan: M1 and M2 rails, M5
+straps, the M8 and M9 mesh and the denser M5 over the banks. The bump
+points stay at the chip's 40 um pitch for each rail on the M9 straps.
+
+=====  =========================================  =============  ======
+Rail   x (um)                                     y (um)         Points
+=====  =========================================  =============  ======
+VDD    17.16, 57.16, 97.16, 137.16, 177.16        20, 60, 100    15
+VSS    27.16, 67.16, 107.16, 147.16, 187.16       20, 60, 100    15
+=====  =========================================  =============  ======
+
+Release 1.1 has 18 a rail. Its columns at 217.16 um (VDD) and 227.16 um
+(VSS) fall outside the derivative's die. The plan estimated the drop near
+1.8%, against the limit of 3% on each rail.
+
+Timing, power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing budgets are those of ``vrf`` (section Timing budgets). The
+throughput bar is 0.5 tracks a cycle in each pass and the event period is at
+most 700 cycles, as for ``vrf``. Power in the workload window must not
+exceed 58.0 mW, within 2% of release 1.2's 56.88 mW.
+
+SLVT cells are allowed up to the cap of 25% of all cells, and the power goal
+affords about 10%. The derivative keeps release 1.1's dont-use list, which
+bars SLVT, because its layout met setup at SS without them, so its SLVT
+share is 0%. Scan (16 chains), the memory clock gates and the clock-tree
+plan are release 1.1's.

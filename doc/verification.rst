@@ -357,6 +357,74 @@ releases 1.1 and 1.2 (mutants 6, 18, 26, 28 and 91 above), and coverage was
 the grade's final netlist, the shift simulation on all 16 of its chains,
 and the memory clock check at 909 ps.
 
+Release 1.4
+-----------
+
+The compact derivative ``vrf_compact`` builds the release 1.2 function at
+1.0 GHz, so its bench is the patched bench of release 1.2 at the same clock,
+with no change to its text. make generates the derivative's design
+description from the patched one with the derivative's flow settings, and
+clocks and bench stay at 1.0 GHz. CI already runs that bench on the patched
+RTL for release 1.2, so it adds no bench step for the derivative.
+
+Sign-off's configuration of the derivative, ``signoff/vrf_compact.toml``,
+runs the bench on the patched RTL, on the derivative's own synthesized
+netlist and on its final netlist, and the mutants and coverage on the
+patched RTL. Its equivalence check proves the final netlist against the
+derivative's own synthesis of the patched RTL (``build/compact/synth/vrf.v``).
+
+The project's checks of release 1.1 run on the derivative's layout with the
+locked constraints, and ``make compact-checks`` runs them alone.
+
+=====================  ================================================================
+Check                  Rule on vrf_compact
+=====================  ================================================================
+SLVT share             SLVT cells at most 25% of all cells, listed by unit
+clock tree             slew at every memory clock pin at SS and FF, at most 227 ps
+accumulator loop       setup and hold of the loop at SS, and its hold at FF
+scan chains            the 16 chains traced from the layout and shifted in simulation
+start from X           no control output unknown after reset, on the final netlist
+memory clocks          pulses against accesses in the workload window on the patched
+                       RTL, memory clock-pin power at most 0.45 of 37.73 mW
+floorplan              die of exactly 213.30 x 106.65 um, start 67.2% +- 0.5%,
+                       keep-out, pins, macros and scan chains, and every power and
+                       ground pin of every cell and macro on VDD or VSS
+LEF comparison         pin name, direction, use, layer, edge and order along each edge
+                       against release 1.1's abstract, and a size of 213.3 x 106.65 um
+=====================  ================================================================
+
+The supply rule of the floorplan check is new in release 1.4 and runs on
+every level. Three cases make the new rules fail, and ``make check-cases``
+runs them with all the others.
+
+=========================  ===================  ==================================================
+Case                       Check                Fault
+=========================  ===================  ==================================================
+floorplan_compact_bad      floorplan            release 1.1's die at 66.60% against the compact
+                                                targets (a sound copy at 67.20% in the compact die
+                                                must pass)
+lef_order_bad              LEF comparison       clk and aclk swapped, trk_valid on the east edge,
+                                                res_data[0] on M5, a size one row taller
+supply_bad                 floorplan            the gain table's VSS pin off the VSS net
+=========================  ===================  ==================================================
+
+``make ci`` adds four steps for the derivative after those of the speed
+grade: the flow through placement, the floorplan check on the placed
+database (which holds the legal macros and the supply pins), the
+equivalence proof of the placed netlist with the patched RTL, and the
+sign-off command's early run on the placed database, which judges
+unconstrained endpoints and exceptions that match nothing in every mode.
+
+``make signoff`` builds all four designs (``vrf``, ``vrf_pivot_eco``,
+``vrf_1100`` and ``vrf_compact``) to their views, runs every project check,
+the derivative's among them, and every sign-off configuration even after one
+has failed, and fails at the end if any did. The figures of the
+derivative's runs are given in the run record of release 1.4.
+
+No run of the bench is written for the derivative, because its function is
+that of release 1.2. What it changes (outline, macro positions, pins and
+grid) is covered by equivalence, the layout checks above and sign-off.
+
 Readings of the specification
 -----------------------------
 
