@@ -34,4 +34,12 @@ grade first layout (f27d840)    sign-off   +47.3     0         +13.2      0     
 grade pins kept (fe00a6a)       sign-off   +48.4     0         +9.8       0         0    61,389  9,213      grade_layout.rst
 record run 1.3 (cccf34c)        sign-off   +48.4     0         +9.8       0         0    61,389  9,213      release_1_3.rst
 release 1.3 (035fbb6)           sign-off   +48.4     0         +9.8       0         0    61,389  9,213      release_1_3.rst
+compact first place (95e134c)   placement  +12.4     0         -5.0       -         -    -       -          compact_layout.rst
+compact first route (95e134c)   global rt  +35.9     0         -          1         -    -       -          compact_layout.rst
+compact trials, default (none)  global rt  +35.4 to  0         -          1 to 11   -    -       -          compact_layout.rst
+                                           +43.9
+compact highest effort (none)   global rt  +40.2     0         -          1         -    -       -          compact_layout.rst
+compact halo 2.16 um (a5558fe)  global rt  +35.7     0         -          0         -    -       -          compact_layout.rst
+compact halo 2.16 um (a5558fe)  sign-off   +51.3     0         +14.1      0         0    60,651  9,176      compact_layout.rst
+record run 1.4 (1976ed4)        sign-off   +51.3     0         +14.1      0         0    60,651  9,176      release_1_4.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================

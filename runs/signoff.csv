@@ -45,6 +45,29 @@ vrf_1100,setup_slack_ns,0.048389
 vrf_1100,synth_cells,55055
 vrf_1100,timed_endpoints,41670
 vrf_1100,wire_length_um,429494
+vrf_compact,bench_cycles,21697
+vrf_compact,bench_event_period_cycles,688
+vrf_compact,bench_one_vertex_events,5
+vrf_compact,bench_one_vertex_pass1_tracks_per_cycle,0.502
+vrf_compact,bench_one_vertex_pass2_tracks_per_cycle,0.5
+vrf_compact,bench_one_vertex_results,1135
+vrf_compact,bench_pass1_tracks_per_cycle,0.501
+vrf_compact,bench_pass2_tracks_per_cycle,0.501
+vrf_compact,bench_workload_end_ns,21597
+vrf_compact,bench_workload_start_ns,15519
+vrf_compact,cell_area_um2,9175.54
+vrf_compact,core_area_um2,21384.9
+vrf_compact,die_area_um2,22748.4
+vrf_compact,excepted_endpoints,64
+vrf_compact,exceptions,8
+vrf_compact,hold_slack_ns,0.014061
+vrf_compact,max_delays_ns,1.3
+vrf_compact,period_ns,1
+vrf_compact,power_mw,57.0599
+vrf_compact,setup_slack_ns,0.05132
+vrf_compact,synth_cells,52810
+vrf_compact,timed_endpoints,41670
+vrf_compact,wire_length_um,408097
 vrf_pivot_eco,bench_cycles,21697
 vrf_pivot_eco,bench_event_period_cycles,688
 vrf_pivot_eco,bench_one_vertex_events,5
