@@ -26,14 +26,34 @@ record, ``--record``    1976ed4   ``SIGNOFF PASS vrf: 28 passed; not applicable:
 
                                   ``SIGNOFF PASS vrf_compact: 29 passed; not applicable: antenna,
                                   rebuilt, levels, faults, record``
+release, ``--release``  d58ecbb   ``SIGNOFF PASS vrf: 29 passed; not applicable: frozen, antenna,
+                                  rebuilt, levels, faults``
+
+                                  ``SIGNOFF FAIL vrf_pivot_eco (not signed off): 29 passed; failed:
+                                  equiv; not applicable: antenna, rebuilt, levels, faults``
+
+                                  ``SIGNOFF PASS vrf_1100: 30 passed; not applicable: antenna, rebuilt,
+                                  levels, faults``
+
+                                  ``SIGNOFF PASS vrf_compact: 30 passed; not applicable: antenna,
+                                  rebuilt, levels, faults``
 ======================  ========  =====================================================================
 
-The record run gave the derivative's figures that ``runs/signoff.csv`` holds
-for sign-off's record check. Those of vrf, vrf_pivot_eco and vrf_1100 came out
+Release 1.4 is commit d58ecbb, and the derivative is signed off. The record
+run gave the derivative's figures that ``runs/signoff.csv`` holds for
+sign-off's record check. Those of vrf, vrf_pivot_eco and vrf_1100 came out
 unchanged, so releases 1.1, 1.2 and 1.3 rebuild as released. vrf_pivot_eco
 stays open on release 1.2's equivalence row alone. The whole ``make signoff``
 took 92 minutes at 8 threads and exited 0, every project check passing on the
-four layouts and the ECO's margins too (``check_eco_margins: PASS``).
+four layouts and the ECO's margins too (``check_eco_margins: PASS``). The
+release run gave the same figures, within the record's for all four designs
+(sign-off's record check, 25 of 25 items for each). A release run admits no
+open item, so release 1.2's equivalence row fails vrf_pivot_eco there, as in
+releases 1.2 and 1.3, and the derivative is judged by its own verdict. That
+run took 88 minutes, kept going after vrf_pivot_eco's failure, passed every
+project check and the ECO's margins, and make exited 2 on that row alone.
+``make check-cases`` at the same commit had all 15 bad-input cases fail as
+expected, the three new ones included.
 
 Sign-off's checks of the derivative in the record run:
 

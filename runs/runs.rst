@@ -42,4 +42,5 @@ compact highest effort (none)   global rt  +40.2     0         -          1     
 compact halo 2.16 um (a5558fe)  global rt  +35.7     0         -          0         -    -       -          compact_layout.rst
 compact halo 2.16 um (a5558fe)  sign-off   +51.3     0         +14.1      0         0    60,651  9,176      compact_layout.rst
 record run 1.4 (1976ed4)        sign-off   +51.3     0         +14.1      0         0    60,651  9,176      release_1_4.rst
+release 1.4 (d58ecbb)           sign-off   +51.3     0         +14.1      0         0    60,651  9,176      release_1_4.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
