@@ -215,7 +215,7 @@ behind each choice.
 - Target density 0.76 (release 1.1: 0.60), above the final 69.6% of the free
   rows.
 - Rows 2.16 um short of each macro's south and north edges
-  (``MACRO_ROWS_HALO_Y``, release 1.1: 1.08 um). Ten changes on the
+  (``MACRO_ROWS_HALO_Y``, release 1.1: 1.08 um). Nine changes on the
   default-effort netlist left one to eleven tracks of overflow at the corners
   of the west bank column. This one, with the highest-effort netlist, left
   none.
