@@ -30,8 +30,15 @@ set_keep_registers
 read_rtl -top vrf -parameter LANES=$lanes -ignore_assertions {*}$sources
 
 # Modules are kept only to group the cells, which carry their instance path into the flat netlist. The
-# logic is still optimised across their borders.
-set_keep_hierarchy -all -across
+# logic is still optimised across their borders. A level whose later changes must leave the rest of the
+# netlist as it was (SYNTH_APART) builds every module apart instead, with the ports of its text and nothing
+# optimised across them. The port rule holds for every kept module at once: with the register bank alone
+# kept by name, a change inside it drew the whole netlist anew.
+if {[info exists ::env(SYNTH_APART)] && $::env(SYNTH_APART) ne ""} {
+  set_keep_hierarchy -all -ports
+} else {
+  set_keep_hierarchy -all -across
+}
 link_design
 # The constraints of the level, which may source the shared files of constraints/ from the project's root.
 read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
@@ -39,7 +46,16 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd] $::env(SYNTH_SDC)
 # SYNTHESIS
 # The make call names the effort as default (releases 1.0 to 1.2) or highest (the speed grade).
 set effort [dict get {default medium highest max} $::env(SYNTH_EFFORT)]
-synthesize -effort $effort -stages $out_dir/stages
+# A second build of a level built apart keeps the port times of the first (SYNTH_BORDERS), so that the
+# modules whose text is the same come out as they were.
+if {[info exists ::env(SYNTH_BORDERS)] && $::env(SYNTH_BORDERS) ne ""} {
+  synthesize -effort $effort -stages $out_dir/stages -borders $::env(SYNTH_BORDERS)
+} else {
+  synthesize -effort $effort -stages $out_dir/stages
+}
+if {[info exists ::env(SYNTH_APART)] && $::env(SYNTH_APART) ne ""} {
+  report_borders > $out_dir/borders.txt
+}
 write_netlist -flat -paths $out_dir/vrf.v
 report_estimate > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
