@@ -4,6 +4,7 @@ include Makefile.checks
 include Makefile.eco
 include Makefile.grade
 include Makefile.compact
+include Makefile.spare
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
@@ -36,9 +37,10 @@ early: $(FLOW_DIR)/placed.def
 # Function with coverage and mutants, the release 1.2 patch and its bench, the memory clock gates, the flow
 # through placement, the floorplan rules, equivalence of the placed netlist with the RTL, and the
 # constraints on the placed design; then the speed grade's bench at 909 ps, its flow through placement,
-# floorplan rules, equivalence and constraints; last, the compact derivative's flow through placement,
-# floorplan rules with its supply pins, equivalence and constraints. Its bench is the release 1.2 patch's
-# at the same clock, which runs above.
+# floorplan rules, equivalence and constraints; last, the bench and mutants of the twice-patched RTL of
+# the metal ECO, and the spare base's flow through placement, floorplan rules with its spare groups,
+# equivalence and constraints. The spare base is the compact derivative with spares, so its steps stand in
+# for the derivative's, which keeps the run near 20 minutes.
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory eco-src
@@ -54,23 +56,27 @@ ci:
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory grade-early
-	$(MAKE) --no-print-directory compact-place
-	$(MAKE) --no-print-directory compact-check-floorplan
-	$(MAKE) --no-print-directory compact-equiv
-	$(MAKE) --no-print-directory compact-early
+	$(MAKE) --no-print-directory metal-src
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf_metal_eco.ci -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory spare-place
+	$(MAKE) --no-print-directory spare-check-floorplan
+	$(MAKE) --no-print-directory spare-equiv
+	$(MAKE) --no-print-directory spare-early
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO, of the
-# speed grade and of the compact derivative, then the project's own checks, the sign-off command on the
-# four designs, and the ECO's margins against release 1.1. Each runs whatever the others give, and the
-# target fails if any failed.
-signoff: views eco-views grade-views compact-views
+# speed grade, of the compact derivative, of the spare base and of its metal ECO, then the project's own
+# checks, the sign-off command on the six designs, and the ECO's margins against release 1.1. Each runs
+# whatever the others give, and the target fails if any failed.
+signoff: views eco-views grade-views compact-views spare-views metal-views metal-synth metal-src
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-eco-margins || status=1; \
 	exit $$status
 

@@ -42,6 +42,15 @@ for {set count 0} {$count < 20} {incr count} {
 source $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# SPARE FLOPS
+# Spare flops stay free until the tree is built, since the builder can't clock a cell under dont_touch;
+# from here on no repair resizes or removes them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper
@@ -51,3 +60,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
