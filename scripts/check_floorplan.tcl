@@ -38,6 +38,40 @@ set die_width [$die dx]
 set die_height [$die dy]
 report [expr {$die_width == 2 * $die_height}] "outline [um $die_width] x [um $die_height] um is 2:1"
 
+# SPARE GROUPS
+# Only with a group count. Every group spare_gNN holds the cells below, named spare_gNN_<kind>.
+set spare_count $::env(CHECK_SPARE_GROUPS)
+set spare_mix [dict create]
+foreach {kind count cell} {
+  inv 4 INVx1 nand2 2 NAND2x1 nor2 2 NOR2x1 nand3 1 NAND3x1 nor3 1 NOR3x1 aoi21 1 AOI21x1 oai21 1 OAI21x1
+  aoi22 1 AOI22x1 xor2 1 XOR2x1 buf 2 BUFx2
+} {
+  for {set index 0} {$index < $count} {incr index} {
+    dict set spare_mix ${kind}_$index ${cell}_ASAP7_75t_R
+  }
+}
+dict set spare_mix flop SDFHx1_ASAP7_75t_R
+dict set spare_mix tie TIELOx1_ASAP7_75t_R
+
+proc spare_group {group} {
+  format spare_g%02d $group
+}
+
+proc first_five {faults} {
+  join [lrange $faults 0 4] {, }
+}
+
+proc fixed {inst} {
+  expr {[$inst getPlacementStatus] in {FIRM LOCKED}}
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+
 # UTILIZATION AT PLACEMENT START
 # Standard cells and macros over the core. Taps come after the core is sized and are shown apart.
 if {$::env(CHECK_PART) eq "start"} {
@@ -58,6 +92,56 @@ if {$::env(CHECK_PART) eq "start"} {
   report [expr {abs($utilization - $target) <= 0.5}] [format \
     "utilization at placement start %.2f%% is %g +- 0.5%% (with taps %.2f%%)" \
     $utilization $target [expr {100.0 * ($cell_area + $tap_area) / $core_area}]]
+
+  # Spare groups, their mix and their places, which the check of the placed design compares against
+  if {$spare_count ne ""} {
+    set groups [dict create]
+    set mix_faults {}
+    set loose {}
+    set places [open $::env(CHECK_SPARE_PLACES) w]
+    foreach inst $spares {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      puts $places [list $name $master {*}[$inst getLocation] [$inst getOrient]]
+      if {![fixed $inst]} {
+        lappend loose $name
+      }
+      if {![regexp {^(spare_g[0-9]{2,})_(.+)$} $name -> group kind] || ![dict exists $spare_mix $kind]} {
+        lappend mix_faults "$name is not of the mix"
+        continue
+      }
+      dict set groups $group $kind $master
+    }
+    close $places
+
+    set group_faults {}
+    for {set group 0} {$group < $spare_count} {incr group} {
+      if {![dict exists $groups [spare_group $group]]} {
+        lappend group_faults "[spare_group $group] missing"
+      }
+    }
+    foreach group [lsort [dict keys $groups]] {
+      scan [string range $group 7 end] %d number
+      if {$number >= $spare_count} {
+        lappend group_faults "$group extra"
+      }
+      dict for {kind master} $spare_mix {
+        if {![dict exists $groups $group $kind]} {
+          lappend mix_faults "${group}_$kind missing"
+        } elseif {[dict get $groups $group $kind] ne $master} {
+          lappend mix_faults "${group}_$kind is [dict get $groups $group $kind], not $master"
+        }
+      }
+    }
+    report [expr {[dict size $groups] == $spare_count && [llength $group_faults] == 0}] \
+      "[dict size $groups] spare groups are [spare_group 0] to [spare_group [expr {$spare_count - 1}]]\
+      ([llength $group_faults] faults: [first_five $group_faults])"
+    report [expr {[dict size $groups] > 0 && [llength $mix_faults] == 0}] \
+      "every spare group holds the [dict size $spare_mix] cells of the mix ([llength $mix_faults] faults:\
+      [first_five $mix_faults])"
+    report [expr {[llength $spares] > 0 && [llength $loose] == 0}] \
+      "every one of [llength $spares] spares is FIXED ([llength $loose] are not: [first_five $loose])"
+  }
   puts "CHECK DONE"
   exit
 }
@@ -364,6 +448,126 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {$scan_flops > 0 && $enable_faults == 0}] "every scan flop's SE is driven from scan_en ($enable_faults are not)"
+
+# SPARES AFTER PLACEMENT
+# Every spare of the mix at its floorplan place, every input and the flop's D on the group's tie net, which
+# the group's tie cell drives alone, the flop on clk and scan_en, and no spare on a blockage
+if {$spare_count ne ""} {
+  set floorplan_places [dict create]
+  set file [open $::env(CHECK_SPARE_PLACES)]
+  foreach line [split [read -nonewline $file] \n] {
+    dict set floorplan_places [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+
+  # Spares that a metal-only ECO took are listed by the caller: their inputs are on the ECO's nets.
+  set taken {}
+  if {$::env(CHECK_SPARES_TAKEN) ne ""} {
+    set file [open $::env(CHECK_SPARES_TAKEN)]
+    set taken [lmap line [split [read -nonewline $file] \n] { lindex $line 0 }]
+    close $file
+  }
+
+  set place_faults {}
+  set input_faults {}
+  set tie_faults {}
+  set flop_faults {}
+  set checked 0
+  set flops 0
+  for {set group 0} {$group < $spare_count} {incr group} {
+    set prefix [spare_group $group]
+    set tie_net ${prefix}_low
+    dict for {kind master} $spare_mix {
+      set name ${prefix}_$kind
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend place_faults "$name missing"
+        continue
+      }
+      incr checked
+      if {![dict exists $floorplan_places $name]} {
+        lappend place_faults "$name not in the floorplan"
+      } else {
+        lassign [dict get $floorplan_places $name] was_master x y orient
+        lassign [$inst getLocation] now_x now_y
+        if {[[$inst getMaster] getName] ne $was_master} {
+          lappend place_faults "$name is [[$inst getMaster] getName], was $was_master"
+        }
+        if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} {
+          lappend place_faults \
+            "$name at ([um $now_x], [um $now_y]) [$inst getOrient], was at ([um $x], [um $y]) $orient"
+        }
+      }
+      if {![fixed $inst]} {
+        lappend place_faults "$name not FIXED"
+      }
+
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$name in $taken} break
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || ![$iterm isInputSignal]} continue
+        if {$kind eq "flop" && $pin ne "D"} continue
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$net_name ne $tie_net} {
+          lappend input_faults "$name/$pin on $net_name"
+        }
+      }
+      if {$kind eq "flop"} {
+        incr flops
+        set clock [clock_port [[$inst findITerm CLK] getNet]]
+        set enable [clock_port [[$inst findITerm SE] getNet]]
+        if {$clock ne "clk" || $enable ne "scan_en"} {
+          lappend flop_faults "$name clocked from '$clock', enabled from '$enable'"
+        }
+      }
+    }
+
+    set net [$block findNet $tie_net]
+    if {$net eq "NULL"} {
+      lappend tie_faults "$tie_net missing"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        lappend drivers [$bterm getName]
+      }
+    }
+    if {$drivers ne [list ${prefix}_tie/L]} {
+      lappend tie_faults "$tie_net driven by [expr {[llength $drivers] ? [join $drivers {, }] : {nothing}}]"
+    }
+  }
+
+  set blocked {}
+  foreach inst $spares {
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[overlaps [$inst getBBox] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        lappend blocked [$inst getName]
+        break
+      }
+    }
+  }
+
+  set wanted [expr {$spare_count * [dict size $spare_mix]}]
+  report [expr {[llength $place_faults] == 0}] \
+    "every one of $wanted spares FIXED at its floorplan place ([llength $place_faults] faults: [first_five $place_faults])"
+  report [expr {$checked > 0 && [llength $input_faults] == 0}] \
+    "every spare input and flop D on its group's tie net, [llength $taken] spares taken by an ECO aside\
+    ([llength $input_faults] are not: [first_five $input_faults])"
+  report [expr {[llength $tie_faults] == 0}] \
+    "every spare tie net driven by its group's tie cell alone ([llength $tie_faults] faults: [first_five $tie_faults])"
+  report [expr {$flops > 0 && [llength $flop_faults] == 0}] \
+    "every spare flop clocked from clk with SE from scan_en ([llength $flop_faults] are not: [first_five $flop_faults])"
+  report [expr {[llength $spares] > 0 && [llength $blocked] == 0}] \
+    "no spare overlaps a blockage ([llength $blocked] do: [first_five $blocked])"
+}
 
 # SUPPLIES
 # Every power and ground pin of every cell and macro on the VDD or VSS net
