@@ -313,6 +313,134 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
+# Then each gate in turn tries every free spare of its role, and a swap with each gate of its role, and
+# keeps a change that shortens the longest way from a command_data flop to a pin of the clamp (Manhattan
+# distance through the gates' places), or keeps it as long and shortens the total.
+set input_point [dict create]
+foreach gate $gates {
+  foreach input [lindex $gate 2] {
+    if {![string match eco_clamp_* $input] && ![dict exists $input_point $input]} {
+      dict set input_point $input [point_of $input]
+    }
+  }
+}
+set sink_points [dict create]
+dict for {name loads} $loads_of {
+  if {[string match eco_clamp_* $name]} {
+    dict set sink_points $name [lmap load $loads { expr {[string match eco_clamp_* $load] ? [continue] : [centre $load]} }]
+  }
+}
+
+# The delay of a stage grows with the wire that its gate drives, so a way counts the half perimeter of
+# each net on it, from the flop's QN net to the net that reaches the clamp.
+set consumers [dict create]
+foreach gate $gates {
+  foreach input [lindex $gate 2] {
+    dict lappend consumers $input [lindex $gate 0]
+  }
+}
+
+proc half_perimeter_of {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc way_cost {} {
+  set place [dict create]
+  foreach gate $::gates {
+    set name [lindex $gate 0]
+    dict set place $name [centre [lindex [dict get $::spare_of $name] 0]]
+  }
+  set arrival [dict create]
+  set worst 0
+  set total 0
+  dict for {input point} $::input_point {
+    set wire [half_perimeter_of [concat [list $point] [lmap load [dict get $::consumers $input] { dict get $place $load }]]]
+    dict set arrival $input $wire
+    incr total $wire
+  }
+  foreach gate $::gates {
+    lassign $gate name role inputs
+    set points [list [dict get $place $name]]
+    if {[dict exists $::consumers $name]} {
+      lappend points {*}[lmap load [dict get $::consumers $name] { dict get $place $load }]
+    }
+    lappend points {*}[dict get $::sink_points $name]
+    set wire [half_perimeter_of $points]
+    incr total $wire
+    set latest 0
+    foreach input $inputs {
+      set latest [expr {max($latest, [dict get $arrival $input])}]
+    }
+    dict set arrival $name [expr {$latest + $wire}]
+    if {[llength [dict get $::sink_points $name]]} {
+      set worst [expr {max($worst, $latest + $wire)}]
+    }
+  }
+  list $worst $total
+}
+
+proc distance_between {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc better {a b} {
+  expr {[lindex $a 0] < [lindex $b 0] || ([lindex $a 0] == [lindex $b 0] && [lindex $a 1] < [lindex $b 1])}
+}
+
+set best [way_cost]
+puts [format "ECO: nearest spares, longest way %.1f um, total %.1f um" [um [lindex $best 0]] [um [lindex $best 1]]]
+for {set pass 0} {$pass < 8} {incr pass} {
+  set improved 0
+  foreach gate $gates {
+    lassign $gate name role
+    set candidates {}
+    foreach {kind pins} [dict get $roles $role] {
+      if {[dict exists $free $kind]} {
+        foreach inst [dict get $free $kind] {
+          lappend candidates [list free [list $inst $kind $pins]]
+        }
+      }
+    }
+    foreach other $gates {
+      if {[lindex $other 1] eq $role && [lindex $other 0] ne $name} {
+        lappend candidates [list swap [lindex $other 0]]
+      }
+    }
+    foreach candidate $candidates {
+      lassign $candidate how what
+      set mine [dict get $spare_of $name]
+      if {$how eq "free"} {
+        dict set spare_of $name $what
+      } else {
+        dict set spare_of $name [dict get $spare_of $what]
+        dict set spare_of $what $mine
+      }
+      set cost [way_cost]
+      if {[better $cost $best]} {
+        set best $cost
+        set improved 1
+        if {$how eq "free"} {
+          lassign $what inst kind
+          dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+          dict lappend free [lindex $mine 1] [lindex $mine 0]
+        }
+      } elseif {$how eq "free"} {
+        dict set spare_of $name $mine
+      } else {
+        dict set spare_of $what [dict get $spare_of $name]
+        dict set spare_of $name $mine
+      }
+    }
+  }
+  if {!$improved} break
+}
+puts [format "ECO: after %d passes, longest way %.1f um, total %.1f um" [expr {$pass + 1}] \
+  [um [lindex $best 0]] [um [lindex $best 1]]]
+
 set chosen {}
 foreach gate $gates {
   lassign $gate name role inputs

@@ -18,8 +18,12 @@ set ::clearance [expr {round($::env(SPARE_EDGE_CLEARANCE) * $dbu)}]
 set ::search [expr {$pitch / 4}]
 set ::site [[lindex [$block getRows] 0] getSite]
 
-set ::first_row {NAND3x1 NOR3x1 TIELOx1 XOR2x1 SDFHx1}
-set ::second_row {INVx1 INVx1 NAND2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 NOR2x1 NAND2x1 INVx1 INVx1 BUFx2 BUFx2}
+# Two rows, the tie cell in the middle of the first, next to the flop
+set ::rows_of_group {
+  {NAND3x1 NOR3x1 TIELOx1 XOR2x1 SDFHx1}
+  {INVx1 INVx1 NAND2x1 NOR2x1 AOI21x1 AOI22x1 OAI21x1 NOR2x1 NAND2x1 INVx1 INVx1 BUFx2 BUFx2}
+}
+set ::group_rows [llength $::rows_of_group]
 set ::cell_names {
   NAND3x1 nand3 NOR3x1 nor3 TIELOx1 tie XOR2x1 xor2 SDFHx1 flop INVx1 inv NAND2x1 nand2 NOR2x1 nor2
   AOI21x1 aoi21 AOI22x1 aoi22 OAI21x1 oai21 BUFx2 buf
@@ -32,7 +36,7 @@ proc row_width {cells} {
   }
   return $width
 }
-set ::group_width [expr {max([row_width $::first_row], [row_width $::second_row])}]
+set ::group_width [tcl::mathfunc::max {*}[lmap cells $::rows_of_group { row_width $cells }]]
 
 # OBSTACLES
 # Placed cells (taps, end caps, memory clock gates) and every blockage: the keep-out and the hold
@@ -47,6 +51,11 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend ::obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The pin windows, as boxes in um: the wires of the pins there cross the rows in front of them.
+foreach {x0 y0 x1 y1} $::env(SPARE_PIN_WINDOWS) {
+  lappend ::obstacles [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
 }
 
 proc clear_of {x0 y0 x1 y1} {
@@ -91,13 +100,15 @@ proc group_place {x y} {
       set x0 [expr {$x0 - ($x0 - [$::core xMin]) % $site_width}]
       set x1 [expr {$x0 + $::group_width}]
       set y0 [expr {$y - ($y - [$::core yMin]) % $row_height + $row_step * $row_height}]
-      set y1 [expr {$y0 + 2 * $row_height}]
+      set y1 [expr {$y0 + $::group_rows * $row_height}]
       if {$x0 < [$::core xMin] + $::clearance || $x1 > [$::core xMax] - $::clearance} continue
       if {$y0 < [$::core yMin] + $::clearance || $y1 > [$::core yMax] - $::clearance} continue
-      set lower [row_at $y0 $x0 $x1]
-      set upper [row_at [expr {$y0 + $row_height}] $x0 $x1]
-      if {$lower eq "" || $upper eq "" || ![clear_of $x0 $y0 $x1 $y1]} continue
-      return [list $x0 $lower $upper]
+      set group_rows {}
+      for {set row 0} {$row < $::group_rows} {incr row} {
+        lappend group_rows [row_at [expr {$y0 + $row * $row_height}] $x0 $x1]
+      }
+      if {"" in $group_rows || ![clear_of $x0 $y0 $x1 $y1]} continue
+      return [list $x0 $group_rows]
     }
   }
   return ""
@@ -144,12 +155,12 @@ for {set j 0} {$j < $grid_rows} {incr j} {
       incr skipped
       continue
     }
-    lassign $place x0 lower upper
+    lassign $place x0 group_rows
     set ::group_cells {}
     set ::kind_counts [dict create]
     set tie_net [odb::dbNet_create $block [format "spare_g%02d_low" $group]]
     set site_width [$::site getWidth]
-    foreach cells [list $::first_row $::second_row] row [list $lower $upper] {
+    foreach cells $::rows_of_group row $group_rows {
       set inset [expr {($::group_width - [row_width $cells]) / 2}]
       place_row $group $cells [expr {$x0 + $inset - $inset % $site_width}] $row
     }

@@ -21,6 +21,12 @@ def nets_of(path):
     end = re.search(r"^END NETS", text, re.M)
     if not units or not start or not end:
         sys.exit(f"compare_routes.py: {path} has no UNITS or NETS section")
+    # Cut layer of each via: from the DEF's own vias, else from the technology's names (VIA12 is V1).
+    cut_layers = {}
+    for name, cut in re.findall(r"^\s*- (\S+) .*?\+ LAYERS \S+ (\S+) \S+", text, re.M):
+        cut_layers[name] = cut
+    for name in set(re.findall(r"\b(VIA(\d)\d)\b", text)):
+        cut_layers.setdefault(name[0], f"V{name[1]}")
     nets = {}
     for entry in text[start.end():end.start()].split(";"):
         entry = entry.strip()
@@ -45,9 +51,10 @@ def nets_of(path):
                     last = (x_value, y_value)
                 else:
                     last = (int(x), int(y))
-            # A via named after the last point is on its own cut layer.
+            # A via named after a point is on its own cut layer; RECT and MASK are shapes and colours.
             for via in re.findall(r"\)\s+([A-Za-z]\w*)", segment):
-                layers.add(via)
+                if via not in ("RECT", "MASK"):
+                    layers.add(cut_layers.get(via, via))
         nets[name] = (routing, length, layers)
     return nets, int(units.group(1))
 

@@ -55,10 +55,8 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the interface ignores AXI4-Lite protection: every access is allowed whatever its protection bits"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for a metal-only ECO: the inputs of those that the ECO did not take stay on their group's tie-low cell"
+# The spares' outputs have no net, so the structure check finds no constant output there, and a name
+# that matches no finding would fail it.
 
 # CROSSINGS
 [[crossing]]
@@ -97,3 +95,27 @@ sources.VSS = [
 [frozen]
 start = "build/spare/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+
+# ECO TARGETS
+# From the dry run on the routed base: 69 nets of the change (30 new, 39 whose pins changed) and 27
+# neighbours that the detailed router took up. The allowance for neighbours is half the change's nets.
+# No cell is added, removed, resized or moved; repair took no spare buffer.
+[[goal]]
+figure = "nets_rerouted"
+max = 104
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -55,10 +55,8 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the interface ignores AXI4-Lite protection: every access is allowed whatever its protection bits"
 
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for a metal-only ECO: every input is on its group's tie-low cell until an ECO takes the cell"
+# The spares' outputs have no net, so the structure check finds no constant output there, and a name
+# that matches no finding would fail it.
 
 # CROSSINGS
 [[crossing]]

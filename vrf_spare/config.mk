@@ -4,7 +4,15 @@ include vrf_compact/config.mk
 # SPARE CELLS
 # Groups on a grid of about 20 um, one for each 400 um2 of free rows, placed after the taps and the memory
 # clock gates and before global placement. The band of 5 um along the core's edges is left to the pins'
-# wires.
+# wires, and so are two pin windows (x0 y0 x1 y1 in um, 2 um beyond the pins): the channel between the
+# west tables that the track pins enter, and 20 um in front of the result pins on the east edge.
 export POST_TAPCELL_TCL = flow/spares.tcl
 export SPARE_PITCH = 20
 export SPARE_EDGE_CLEARANCE = 5
+export SPARE_PIN_WINDOWS = 0 44.16 21.03 60.48 193.30 19.76 213.30 43.29
+
+# PLACEMENT
+# The groups hold 64.5 um2 of fixed sites and wire their tie nets in 33 places. At the derivative's 0.76
+# global routing was left a track over at two gcell edges, beside the group above the west bank column
+# and in the channel under event buffer 0, and 0.74 routes with none.
+export PLACE_DENSITY = 0.74
