@@ -80,7 +80,7 @@ Offset   Name        Access  Reset     Fields
 0x001C   CLEAR       WO      -         0 write 1 to clear EVENTS, DROPPED, DISCARDED and
                                        STATUS bits 2:1
 0x0020   ID          RO      -         0x56524600 + LANES
-0x0024   PIVOT_MIN   RW      8         4:0 n, pivot threshold 2^n (8 to 26)
+0x0024   PIVOT_MIN   RW      8         4:0 n, pivot threshold 2^n (word clamped to 8 to 26)
 0x1000   PHI         RW      -         phi table, entry i at 0x1000 + 8i
 0x2000   WEIGHT      RW      -         weight table, entry i at 0x2000 + 8i
 0x3000   GAIN        RW      -         gain table, entry i at 0x3000 + 8i
@@ -94,20 +94,35 @@ open is 1 from the acceptance of an event's first word to that of its last
 word.
 
 PIVOT_MIN was added in release 1.2. A pivot of the vertex solve below 2^n
-makes the solve fail. A write clamps its bits 4:0 to the range 8 to 26 and
-stores the result. The other bits are unused, so a write of 0x20 stores 8
-and one of 0x3F stores 26, and writes of 0, 7, 27 and 31 store 8, 8, 26 and
-26. Note that a write of 32 or more meant as a high threshold therefore
-gives a low one. A read returns the stored n, which is the value the solver
-uses. rst_n alone returns n to 8, so software writes PIVOT_MIN again after
-it, and aresetn alone leaves n as it is.
+makes the solve fail. In release 1.5 (the metal ECO ``vrf_metal_eco``) a
+write takes the whole word as an unsigned number, clamps it to the range 8 to 26 and stores the result.
+Writes of 0, 7, 27 and 31 store 8, 8, 26 and 26, and every write of 32 or
+more stores 26 (0x20, 0x80000000 and 0xFFFFFFFF included). A read returns
+the stored n, which is the value the solver uses. rst_n alone returns n to
+8, so software writes PIVOT_MIN again after it, and aresetn alone leaves n
+as it is.
+
+Release 1.2 clamps bits 4:0 of the written word alone and ignores bits 31:5,
+so a write of 0x20 stores 8 and one of 0x3F stores 26. Note that a write of
+32 or more meant as a high threshold can therefore give a low one in release
+1.2. Software that must run on both releases writes values of 8 to 26 only.
 
 Release 1.1 fixes the threshold at 256 and has no register at 0x0024: an
 access there gets SLVERR, as at any offset not in the table. At the reset
 value of 8, every track result and vertex record of release 1.2 equals that
-of release 1.1; only the register map differs. ID is the same in both, so
-software tells them apart by a read of 0x0024 while idle (OKAY in release
-1.2, SLVERR in release 1.1). The speed grade answers as release 1.2 does.
+of release 1.1; only the register map differs. ID is the same in all three
+releases. Software tells them apart by writing 0x20 to PIVOT_MIN while idle
+and reading it back, and then writes the n that it wants. The speed grade,
+the compact derivative and the tape-out base ``vrf_spare`` answer as release
+1.2 does.
+
+=======  =======================  ==========================
+Release  Write of 0x20 to 0x0024  Read back
+=======  =======================  ==========================
+1.1      SLVERR                   SLVERR
+1.2      OKAY                     8
+1.5      OKAY                     26 (``vrf_metal_eco``)
+=======  =======================  ==========================
 
 A table entry is 64 bits. Its low word is at offset +0 and its high word at
 +4. A write of the low word is held in a staging register. A write of the

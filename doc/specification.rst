@@ -348,11 +348,14 @@ result scale of 2^q is written ``div(x, d, q, n)`` = sat(rnd(x * r1, 16 + k
 - q), n).
 
 The pivot threshold is 2^PIVOT_MIN.n, with the field in the range 8 to 26 and
-reset to 8. Release 1.1 has no PIVOT_MIN and fixes the threshold at 256, the
-value at reset. A pivot below the threshold (negative and zero included)
-makes the solve fail. The trigger's vertex-quality cut raises PIVOT_MIN.n
-between runs, so that a vertex of one or two soft tracks (small pivots and an
-offset dominated by noise) fails instead of correcting its tracks.
+reset to 8. Release 1.5 takes a write of PIVOT_MIN as the whole 32-bit word,
+unsigned, and clamps it to that range, so every write of 32 or more gives 26.
+Release 1.2 clamps bits 4:0 of the word alone. Release 1.1 has no PIVOT_MIN
+and fixes the threshold at 256, the value at reset. A pivot below the
+threshold (negative and zero included) makes the solve fail. The trigger's
+vertex-quality cut raises PIVOT_MIN.n between runs, so that a vertex of one
+or two soft tracks (small pivots and an offset dominated by noise) fails
+instead of correcting its tracks.
 
 Solve
 ~~~~~

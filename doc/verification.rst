@@ -425,6 +425,72 @@ No run of the bench is written for the derivative, because its function is
 that of release 1.2. What it changes (outline, macro positions, pins and
 grid) is covered by equivalence, the layout checks above and sign-off.
 
+Release 1.5
+-----------
+
+Release 1.5 clamps the whole written word of PIVOT_MIN. As in release 1.2,
+the changes to the RTL, the model and the bench are a patch in ``eco/``,
+which make applies on top of the release 1.2 copy, in a copy of its own
+under ``build/metal_eco``. The model's rule for a write becomes the unsigned
+clamp of the 32-bit word to 8 to 26.
+
+The pivot_min run wrote each n with random bits above bit 4, which release
+1.5 reads as 26, so the patch writes n alone. Its checks are unchanged, but
+its draws move. At seed 11 it now takes D0 slot 26 at 17 and 18, D1 slot 18
+at 12 and 13 and D2 slot 9 at 19 and 20, and has 19 events with 3,490 result
+words in 22,657 cycles. The patch adds one run.
+
+===========  ===============================================================  ==============================================
+Run          Drives                                                           Checks beyond the result words
+===========  ===============================================================  ==============================================
+pivot_clamp  Writes of 7, 8, 26, 27, 31, 0x20, 0x3F, 0x80000000 and           Reads back 8, 8, 26, 26, 26, 26, 26, 26 and 26,
+             0xFFFFFFFF, and of 12 with each one of bits 31:5 set; writes     and 26 for each high bit, with the model's n
+             of 0xFFFFFFFF and 0x20 with CTRL.enable set; BEAM_X =            the same; SLVERR and 12 kept while not idle;
+             0xFFFFFFD8, BEAM_Y = 0x80000019, a table word of 0xFFFFFFFF      12 kept through the other registers' writes;
+             and refused writes of 0xFFFFFFFF to ID and 0x0028 with n at      the chosen slot solving at 8 and failing after
+             12; one event at n = 8, the same event after a write of 0x20,    0x20, and every record failed there in the
+             then aresetn alone and rst_n alone and the event again           block and in the model; 26 kept through
+                                                                              aresetn, 8 after rst_n and the slot solving
+===========  ===============================================================  ==============================================
+
+At seed 12 the run has 3 events, compares 552 result words with the model
+and takes 6,685 cycles. The chosen slot is 14, whose D0 passes at n = 14,
+and the largest pivot of the event is 320,262, so every slot fails at 26.
+On the release 1.2 RTL the run fails at the read-back of its write of 0x20.
+Sign-off's bench on the twice-patched RTL (``make metal-bench``) passes all
+twelve runs, with the throughput figures of release 1.2 (0.501 in both
+passes, an event period of 688 cycles).
+
+``make metal-mutants`` runs sign-off's bench, coverage and mutants checks of
+``signoff/vrf_metal_eco.toml`` on the twice-patched RTL. It catches 26 of 30
+and 19 of 20, with the five survivors of release 1.1 (mutants 6, 18, 26, 28
+and 91 above), and coverage is 99.9% of lines and 98.6% of branches. As in
+release 1.2, no mutant of that draw falls in the clamp, and neither does one
+of the draws at seeds 2 and 3 (27 and 28 of 30, 18 and 18 of 20, with
+survivors in the AXI slave, the register bank, the frame counter's reset,
+the solver and the refit). Those nine survivors of the extra draws have no
+better test yet and are listed as open. Changes of the clamp were then
+written into a scratch copy of the RTL, and the simulator ran the
+pivot_clamp, pivot_min and registers runs on each.
+
+=========================================  ==========================
+Change to the clamp                        Runs that fail
+=========================================  ==========================
+Bits 4:0 alone (the release 1.2 rule)      pivot_clamp, pivot_min
+Bit 5 left out                             pivot_clamp, pivot_min
+Bit 17 or bit 31 left out                  pivot_clamp
+Signed comparison                          pivot_clamp
+Upper bound 27, or 25 stored above 26      pivot_clamp, pivot_min
+Lower bound 7                              pivot_clamp, pivot_min
+=========================================  ==========================
+
+A lower bound of 9 stores the same values and no run can fail on it. The
+form that the gate-level ECO builds, with ``|command_data[31:5]`` ORed into
+bits 4:2 of the release 1.2 clamp's input, passes all three runs.
+
+The limits of release 1.2 remain. The drawn pivots stay below about 2^21, so
+a fault of the threshold between 2^22 and 2^26 would not be seen.
+
 Readings of the specification
 -----------------------------
 
