@@ -8,7 +8,9 @@ include Makefile.spare
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
+# Sign-off runs of make signoff that go side by side
+SIGNOFF_JOBS ?= 2
 # --record or --release for the whole run of make signoff
 SIGNOFF_FLAGS ?=
 
@@ -66,19 +68,23 @@ ci:
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO, of the
 # speed grade, of the compact derivative, of the spare base and of its metal ECO, then the project's own
-# checks, the sign-off command on the six designs, and the ECO's margins against release 1.1. Each runs
-# whatever the others give, and the target fails if any failed.
+# checks, the sign-off command on the six designs, two at a time with their output in
+# build/signoff/NAME.log, and the ECO's margins against release 1.1. Each runs whatever the others give,
+# and the target fails if any failed.
+SIGNOFF_NAMES := vrf vrf_pivot_eco vrf_1100 vrf_compact vrf_spare vrf_metal_eco
+
 signoff: views eco-views grade-views compact-views spare-views metal-views metal-synth metal-src
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(METAL_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_NAMES)) || status=1; \
+	for name in $(SIGNOFF_NAMES); do tail -1 $(SIGNOFF_DIR)/$$name.log; done; \
 	$(MAKE) --no-print-directory check-eco-margins || status=1; \
 	exit $$status
+
+signoff-%:
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|fail' $(SIGNOFF_DIR)/$*.log; exit $$status
 
 # Margins of the ECO layout against release 1.1, from both sign-off reports and both loop checks
 check-eco-margins:
