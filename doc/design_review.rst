@@ -9,8 +9,10 @@ release 1.1, the gates on the memory clock pins and power at full rate,
 added R12 to R15, and a review of that change added R16 to R20. The plan of
 release 1.2, the PIVOT_MIN register as a functional ECO, added R21 to R26,
 and a review of that change added R27 to R34. The plan of release 1.3, the
-1.1 GHz speed grade, added R35 to R39, and the plan of release 1.4, the
-compact derivative, added R40 to R44. Each finding
+1.1 GHz speed grade, added R35 to R39, the plan of release 1.4, the
+compact derivative, added R40 to R44, and the plan of release 1.5, the
+tape-out base with spare cells and its metal-only ECO, added R45 to R49.
+Each finding
 below is fixed in the specification, and the table gives the test or run
 that covers it. Test
 names are the runs of the testbench in the Luckau-VRF verification plan.
@@ -410,3 +412,50 @@ release 1.4.
      - A core of 102.4 um is 379.3 rows, and rounding up to 380 rows misses the area goal by 76.5 um2. On the 2.16 um grid the gap between the west tables is 16.32 um, not 18 um.
      - 379 rows and a die of 213.30 x 106.65 um. The west gap of 16.32 um leaves a pin window of about 12.3 um for the 98 track pins.
      - Sign-off's die_area_um2 goal and the floorplan check's die rule.
+
+
+Release 1.5
+-----------
+
+Cases R45 to R49 come from a reading of the plan of release 1.5, the
+tape-out base ``vrf_spare``, which is the compact derivative with spare cell
+groups and every module synthesized apart, and the metal-only ECO
+``vrf_metal_eco``, which changes the PIVOT_MIN clamp on the routed base with
+those spares alone. The figures are those of the working build at commit
+728cd08 and of the project's checks there, not of a record run. The run
+record of the spare base and its metal ECO gives them in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R45
+     - high
+     - The plan forced 11010 (26) at the five PIVOT_MIN D pins whenever a bit of 31:5 is set. Those D pins also carry the register's hold and reset, so any write to the bank with a high bit set, such as a negative BEAM_X or a table word, would rewrite PIVOT_MIN to 26.
+     - The OR of bits 31:5 enters at the clamp's input bits 4:2, found in the base's netlist as the gate pins that read ``command_data[4:2]`` and reach no endpoint but the PIVOT_MIN D pins. Hold and reset stay as they are. A gate that reads the bit and reaches another register stops the ECO.
+     - The bench run pivot_clamp on the twice-patched RTL: PIVOT_MIN at 12, then BEAM_X = 0xFFFFFFD8 and a table word of 0xFFFFFFFF, and 12 read back. Sign-off's gate-level runs of the bench, pivot_clamp among them, on the ECO's final netlist from random and all-ones starts.
+   * - R46
+     - medium
+     - The plan sized a group at 2.5 um2 and put the start at 67.6% from an estimate of the cells, so the floorplan check would hold the base to a figure that no placed group gives.
+     - Groups of 17 cells and a tie cell, 1.954 um2 each and 64.47 um2 for the 33 groups. The start is release 1.4's 67.22% plus the LEF area of the placed groups over the core (0.30%), 67.5% +- 0.5%.
+     - The base's floorplan check, in CI and in make signoff, with its spare rules (33 groups, their mix and places, tie nets and flops) and its start (67.63%). The spare rules were seen to fail in tests/cases/spare_bad, and the start rule in tests/cases/floorplan_compact_bad.
+   * - R47
+     - low
+     - The plan put the change at about 25 to 30 cells in four to six groups and 80 to 100 um of wire a path, with no run behind the figures.
+     - The ECO is run dry on the placed base before the base is routed, and the run gives the cells, groups, distance from the bank's flops, new wire and slack of the new paths.
+     - The placed dry run's record: 30 cells in five groups, the farthest 34.2 um from the bank's flops, 155 to 198 um of wire a path and +115.8 ps at SS. The bank lies under the event buffers, where no group stands, and the slack is ample, so density and mix were kept.
+   * - R48
+     - medium
+     - A dry run on the placed base counts only the nets that the change connects. The router also moves neighbours' wires, and the placed base gives neither the wire of the routed change nor its slack.
+     - The ECO's run on a copy of the routed base is its second dry run. It reports the nets rerouted with the neighbours, the wire added, the slack of each new path at global route and on extracted wires and the spare buffers taken, and the ECO's goals allow half the change's nets again for neighbours.
+     - The routed run's record: 96 nets rerouted (69 of the change and 27 neighbours), 1,627.5 um of wire, +29.6 ps at global route and +79.4 ps extracted at SS, no spare buffer taken. Sign-off's frozen figures and goals of vrf_metal_eco: nets_rerouted 96 of at most 104, no cell added, removed, resized or moved.
+   * - R49
+     - medium
+     - No project check compares the layers of two GDS files, so a change of a base layer by the ECO would go unseen.
+     - Sign-off's frozen check keeps the base layers of the routed base (the same cells in the same places, fill too). The route comparison names the masks from the layers of the rerouted nets' old and new wires and vias.
+     - Sign-off's frozen check of vrf_metal_eco, 5 of 5 items with base_layers. The routed run's record names M1 to M7 and V1 to V6 as the masks that change, and no base layer.

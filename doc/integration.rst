@@ -10,7 +10,11 @@ takes the place of the 1.0 GHz block without any change around it (section
 Speed grade vrf_1100). Release 1.4 adds ``vrf_compact``, the 1.0 GHz
 function in a macro of 213.30 x 106.65 um, which keeps the ports and the
 order of the pins along each edge but moves the pins (section Compact
-derivative vrf_compact).
+derivative vrf_compact). Release 1.5 adds the tape-out base ``vrf_spare``,
+the derivative with spare cells, and ``vrf_metal_eco``, a metal-only ECO of
+the base that changes the PIVOT_MIN clamp. Both have the derivative's size,
+pins and budgets (section Tape-out base vrf_spare and metal-only ECO
+vrf_metal_eco).
 
 Views
 -----
@@ -21,9 +25,12 @@ layout with PIVOT_MIN, into ``build/eco/views``, in the same way and under
 the same names. ``make grade-views`` builds those of the speed grade into
 ``build/grade/views``, again under the same names, and ``make
 compact-views`` those of the compact derivative into ``build/compact/views``.
-The ports of the four are the same. The pins and outline of the first three
-are the same, and the derivative has an outline and pin positions of its
-own. Each corner's parasitics and timing model
+``make spare-views`` builds those of the tape-out base into
+``build/spare/views``, and ``make metal-views`` those of its metal-only ECO
+into ``build/metal_eco/views``, under the same names too. The ports of the
+six are the same. The pins and outline of the first three are the same, and
+the derivative, the base and the ECO share an outline and pin positions of
+their own. Each corner's parasitics and timing model
 are written in a layout session of their own, with only that corner's
 libraries loaded, so that the fast model never takes the slow corner's
 delays.
@@ -49,9 +56,9 @@ File                   Corner, mode  How it is made
 The timing models are written from constraints without ``set_driving_cell``,
 so that no arc carries the chip's port buffer. The speed grade's SDC and
 timing models come from the grade's constraints, with clk at 909 ps and aclk at
-1,818 ps, and the derivative's from the locked constraints of the 1.0 GHz
-block. The memories have a typical view only, so every path through them
-in the models rests on that view.
+1,818 ps, and those of the derivative, the base and the ECO from the locked
+constraints of the 1.0 GHz block. The memories have a typical view only, so
+every path through them in the models rests on that view.
 
 Pins
 ----
@@ -228,6 +235,46 @@ LEF, the netlist, SPEF and SDC, and the Liberty models at SS and FF, each
 corner written in a session of its own. The macro's cell name stays
 ``vrf``, so a chip build must take every view from that one folder and
 must not mix them with those of another level.
+
+Tape-out base vrf_spare and metal-only ECO vrf_metal_eco
+--------------------------------------------------------
+
+The tape-out base is the block that goes to the chip's tape-out. It is the
+compact derivative with 33 groups of spare cells placed over its rows, and
+it takes the derivative's place with no change around it. Against
+``vrf_compact`` nothing changes for the chip in size, pins or budgets:
+
+- the macro of 213.30 x 106.65 um and the LEF's SIZE,
+- the ports, and every pin's edge, layer, shape, position and place in the
+  order along its edge (sign-off holds the ports, pins, pin order and outline
+  against the derivative's layout),
+- the port budgets, the clocks and the func and shift modes, the 16 scan
+  chains with their ports and clocks, the M8 and M9 straps, the 15 bump
+  points a rail and the keep-out.
+
+The base layers of ``vrf_spare`` differ from those of ``vrf_compact``, by
+the spare groups and by the base's own synthesis and placement, so its GDS
+is a layout of its own and not the derivative's with cells added. The 33
+spare flops are scan flops in the clk chains, so the chains' lengths differ
+from the derivative's. They are given in the run record of the spare base
+and its metal ECO.
+
+The metal-only ECO changes the clamp of PIVOT_MIN on the routed base. It
+has the base's size, pins, budgets and scan chains, and its GDS differs from
+the base's only in the metal masks M1 to M7 and the via masks V1 to V6. M1
+changes only by the landings of V1 on the pins of the cells that the ECO
+rewires, since no signal wire runs on M1. No base layer changes, and
+neither do M8, M9, V7 and V8, which carry the supply. A write of PIVOT_MIN is clamped on bits 4:0 in the
+base and on the whole word in the ECO (Luckau-VRF interface description,
+section Registers). Software tells the two apart by writing 0x20 to
+PIVOT_MIN while idle and reading it back, 8 in the base and 26 in the ECO.
+
+``make spare-views`` and ``make metal-views`` build the hand-off views of
+the two levels into ``build/spare/views`` and ``build/metal_eco/views``,
+under the names of the table in section Views. The macro's cell name stays
+``vrf`` in both, so a chip build must take every view from one of the two
+folders and must not mix them with each other or with those of another
+level.
 
 Figures that rest on typical-only memory views
 ----------------------------------------------

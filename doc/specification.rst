@@ -10,7 +10,10 @@ we keep two events in flight so that pass one of event N+1 overlaps the solve
 and pass two of event N. Release 1.3 adds a 1.1 GHz speed grade of the same
 function, ``vrf_1100`` (section Speed grade vrf_1100). Release 1.4 adds
 ``vrf_compact``, the same function at 1.0 GHz in a smaller outline of its own
-(section Compact derivative vrf_compact).
+(section Compact derivative vrf_compact). Release 1.5 adds the tape-out base
+``vrf_spare``, the derivative with spare cells, and ``vrf_metal_eco``, which
+changes the PIVOT_MIN clamp of the routed base in metal alone (section
+Tape-out base vrf_spare and metal-only ECO vrf_metal_eco).
 
 This document is the specification from which the RTL, the reference model
 and the testbench are written. The ports and registers are given in the
@@ -1028,3 +1031,233 @@ affords about 10%. The derivative keeps release 1.1's dont-use list, which
 bars SLVT, because its layout met setup at SS without them, so its SLVT
 share is 0%. Scan (16 chains), the memory clock gates and the clock-tree
 plan are release 1.1's.
+
+Tape-out base vrf_spare and metal-only ECO vrf_metal_eco
+--------------------------------------------------------
+
+The tape-out base ``vrf_spare`` is the compact derivative with spare cells.
+It builds the release 1.2 function at 1.0 GHz from the same patched RTL, in
+the derivative's die of 213.30 x 106.65 um, with its pins, port budgets,
+macro positions, grid, bump points and locked constraints. Two things
+differ from ``vrf_compact``: every module is synthesized apart, and 33
+groups of spare cells are placed on the rows before global placement. No
+RTL is written for the base, and the macro's cell name stays ``vrf``.
+
+``vrf_metal_eco`` is a metal-only ECO on the routed base. It changes the
+PIVOT_MIN clamp from bits 4:0 to the whole written word, unsigned, clamped
+to 8 to 26 (Luckau-VRF interface description, section Registers), and it
+builds the change from spare cells alone, so that only metal and via masks
+change. Its RTL is the release 1.2 copy with a second patch for the clamp,
+which make applies after the first.
+
+Synthesis
+~~~~~~~~~
+
+The register bank (``u_regs``) must stay a module of its own in the base's
+netlist, with no flattening into the top and no constant or boundary
+optimization across it. A change of the bank's RTL then stays inside the
+bank in the synthesized netlist as well, the ECO finds the logic that it
+changes in the base, and the twice-patched synthesis that its equivalence is
+proved against differs from the base's in the bank alone.
+
+The synthesis applies its rule on module boundaries to a whole run, not to
+one module, so the base builds every module apart, each with its own
+ports, at the highest effort. A second build reads the port times that the
+first wrote for each module. The twice-patched RTL is synthesized with the
+same rule and the base's port times, and every module but the register bank
+must then have the base's cells and area (``make metal-synth`` compares
+them by instance). The bank grows from 1,035 to 1,041 cells (143.4 to 144.2 um2).
+
+Building apart costs 1,140 cells and 18.9 um2 (0.14%) against the
+derivative's synthesis: 53,960 cells and 13,547.4 um2 of cells and macros,
+against 52,820 cells and 13,528.5 um2. The settings that were tried are in
+the run record of the spare base and its metal ECO.
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups stand on a grid of SPARE_PITCH = 20 um. The core of 208.98 x
+102.33 um takes 10 x 5 grid points, 20.90 x 20.47 um apart. A group is
+placed at each point that lands on free rows, at the nearest place of two
+clear rows within a quarter pitch (5.2 um) in x and nine rows in y. 17 of the
+50 points fall on macros, halos or pin windows, which leaves 33 groups. That
+is also one group for each pitch squared (400 um2) of the 13,186.6 um2 of
+free rows.
+
+Each group holds 17 spare cells and a tie-low cell, all RVT
+(``_ASAP7_75t_R``), in two rows:
+
+===========  =====  ==========================  =========================================
+Cell         Count  Name                        Use in an ECO
+===========  =====  ==========================  =========================================
+INVx1        4      ``inv_0`` to ``inv_3``      inverter
+NAND2x1      2      ``nand2_0``, ``nand2_1``    NAND2
+NOR2x1       2      ``nor2_0``, ``nor2_1``      NOR2
+NAND3x1      1      ``nand3_0``                 NAND3
+NOR3x1       1      ``nor3_0``                  NOR3
+AOI21x1      1      ``aoi21_0``                 AOI21, or NOR2 with A1 and A2 joined
+OAI21x1      1      ``oai21_0``                 OAI21, or NAND2 with A1 and A2 joined
+AOI22x1      1      ``aoi22_0``                 AOI22, or NOR2 with A1, A2 and B1, B2
+                                                joined
+XOR2x1       1      ``xor2_0``                  XOR2
+BUFx2        2      ``buf_0``, ``buf_1``        repair of a new path
+SDFHx1       1      ``flop``                    scan flop
+TIELOx1      1      ``tie``                     drives the group's tie net
+===========  =====  ==========================  =========================================
+
+Every cell is named ``spare_gNN_`` and its name in the table, where NN counts
+the groups from the south-west corner of the core, west to east and then
+north (``spare_g04_inv_2``). The tie net is ``spare_gNN_low``. The first row
+holds NAND3, NOR3, the tie cell, XOR2 and the flop (3.348 um), the second the
+other 13 cells (3.888 um).
+
+A group takes 1.954 um2 of cell area, and the 33 groups 594 cells and
+64.47 um2. The smallest size of each function would give about 1.5 um2 a
+group, but the flow bars the xp and x1p cells, so the spares are x1 cells.
+
+Placement of the groups
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are placed by the floorplan's hook after the taps
+(POST_TAPCELL), after the memory clock gates have taken the rows in front of
+the memory clock pins and before global placement. Every spare is FIXED, so
+placement, repair and legalization leave it where it is. A group is kept
+clear of:
+
+- every placed cell (taps, end caps and memory clock gates),
+- every blockage (the keep-out and the hold-buffer strips), and the macro
+  halos, where the rows stop,
+- a band of 5 um along the core's edges (SPARE_EDGE_CLEARANCE), which is
+  left to the pins' wires,
+- two pin windows (SPARE_PIN_WINDOWS), where the pins' wires cross the rows.
+
+===================================  ================  ==============  ==========================
+Window                               x (um)            y (um)          Extent
+===================================  ================  ==============  ==========================
+west channel, 98 track pins          0 to 21.03        44.16 to 60.48  between the west tables
+east edge, 66 result pins            193.30 to 213.30  19.76 to 43.29  20 um deep, 2 um beyond
+                                                                       the pins
+===================================  ================  ==============  ==========================
+
+The boxes are in die coordinates. Without the windows the grid put group
+g15 between the west tables and g14 in front of the result pins, 35 groups
+in all.
+
+Every gate input and the flop's D are on the group's tie net, which the
+group's tie cell alone drives, and no output has a net. The gates, the tie
+cells and the tie nets are under dont_touch from placement on, so repair
+neither sizes nor removes them and puts no buffer on a tie net. The flop
+stays free until the clock tree has been built, because the tree builder
+cannot clock a cell under dont_touch, and is put under dont_touch right
+after, ahead of the tree's timing repair.
+
+The spare flop's CLK is on the ``clk`` port's net, so the tree builder
+clocks it from a leaf, and its SE is on ``scan_en``. The scan step
+stitches the spare flops into the clk chains by location as it does every
+other scan flop, which makes 9,913 scan flops in the 16 chains.
+
+Start utilization of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start is derived from that of release 1.4. The derivative starts at
+67.22%, and the placed groups add their LEF area over the core, 64.47 /
+21,384.9 um2 = 0.30%, so the base starts at 67.52%. The floorplan check
+(``make spare-check-floorplan``) holds the start at 67.5% +- 0.5%, the die
+at exactly 213.30 x 106.65 um and the spares at 33 groups. The base reads
+67.63% (68.11% with the tap cells). The 0.09% above the derivation is the
+18.9 um2 that the synthesis of every module apart adds.
+
+Density
+~~~~~~~
+
+The target density is 0.74, against the derivative's 0.76. The groups hold
+64.5 um2 of fixed sites in the free rows, and each group's tie net reaches
+all of its cells. At 0.76 global routing was left one track over at two
+gcell edges beside spare groups, in the channel under event buffer 0 and at
+the group above the west bank column. The lower target spreads the movable
+cells a little wider around the fixed groups, and at 0.74 global routing has
+no overflow.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO runs on a copy of the base's routed database, and its edits are
+connections and wires only:
+
+- no cell is added, moved, resized or removed, fill included,
+- a spare gate is taken off its tie net, its inputs go to the new logic's
+  nets and its output drives a new net, and it stays under dont_touch,
+- a new path that fails timing may be repaired with spare buffers alone,
+- every net whose pins change loses its wires and is routed again,
+  incrementally, in global and then detailed routing.
+
+The release 1.2 clamp reads bits 4:0 of the written word (``command_data``)
+and maps values below 8 to 8 and above 26 to 26. The change ORs
+``hi = |command_data[31:5]`` into bits 4:2 of the clamp's input. A word of 32
+or more then reaches the clamp as 28 to 31 and is stored as 26, and a word
+below 32 is clamped as before. The D pins of the five PIVOT_MIN flops are
+not touched, because the logic in front of them also holds the register
+between writes and resets it. A force there would rewrite PIVOT_MIN on any
+write to the bank with a high bit set.
+
+The stage finds the clamp's input by query, not by name: every gate pin
+that reads ``command_data[k]`` (k = 2 to 4), directly or through buffers and
+inverters, and reaches no endpoint but the five PIVOT_MIN D pins, with its
+polarity. The base has nine such pins, all of which read the true bit, and
+one of them is an inverter that repair added. A gate that reads the bit and
+also reaches another register would spread the force beyond PIVOT_MIN, so
+it stops the stage.
+
+The new logic is built from the QN nets of ``command_data[31:5]``:
+
+- A NAND level (2 NAND3, 10 NAND2 and 1 INV) gives 13 ORs of one to three
+  bits.
+- A NOR level (1 NOR3 and 5 NOR2) gives the complements of 6 ORs of those.
+- Two NAND3 give z1 and z2, with z1 | z2 = hi.
+- For each bit k, an INV of its QN gives ``command_data[k]``, a NOR3 of that
+  bit with z1 and z2 gives the complement of the forced bit, and an INV gives
+  the forced bit ``command_data[k] | hi``. A clamp pin that reads the
+  complement takes the NOR3's output.
+
+That is 30 gates, and a path from bits 31:5 passes four or five of them. A
+gate's role takes its own cell or one that serves with inputs joined (an
+OAI21 as NAND2, an AOI21 or AOI22 as NOR2). In the base the change takes 7
+INV, 7 NAND2, 3 OAI21, 4 NAND3, 4 NOR2, 1 AOI21 and 4 NOR3.
+
+Each gate first takes the nearest free spare of its role. Each gate then
+tries every free spare of its role and a swap with every gate of the same
+role, and keeps a change that shortens the longest way from a
+``command_data`` flop to a clamp pin, or keeps it as long and shortens the
+total. A way counts the half perimeters of the nets on it, from the QN net
+to the net that reaches the clamp, because a gate's delay grows with the
+wire that it drives. With the nearest spares alone the routed ECO missed
+setup at global route.
+
+The ECO is run dry twice before it is taken:
+
+- on the placed base (``make metal-dry-placed``), with ideal clocks and
+  placement estimates. It shows whether the change fits the spares near the
+  register bank, and gives the groups taken, their distance from the bank's
+  flops, the new wire as half perimeters and the slack of the new paths. It
+  counts the nets of the change only.
+- on the routed base, which is the ECO's own run (``make metal-layout`` and
+  ``make metal-final``). It gives the nets rerouted, neighbours included, the
+  wire added, the slack of the new paths at global route and on extracted
+  wires by start flop, the spare buffers taken, and the masks, from the
+  layers of the rerouted nets' old and new wires and vias.
+
+The ECO's sign-off configuration holds the routed run to these targets:
+
+===================================  ===========  ================================================
+Figure or item                       Target       Reason
+===================================  ===========  ================================================
+nets_rerouted                        at most 104  69 nets of the change (30 new, 39 whose pins
+                                                  change) and half as many again for neighbours
+cells_added, cells_removed,          0            metal only
+cells_resized, cells_moved
+ports, pins, pin order, outline      unchanged    against the routed base
+base layers                          unchanged    the same cells in the same places, fill too
+===================================  ===========  ================================================
+
+The masks that change must be metal and via layers only. The ECO's final
+netlist is proved equivalent to the synthesis of the twice-patched RTL.

@@ -491,6 +491,112 @@ bits 4:2 of the release 1.2 clamp's input, passes all three runs.
 The limits of release 1.2 remain. The drawn pivots stay below about 2^21, so
 a fault of the threshold between 2^22 and 2^26 would not be seen.
 
+The tape-out base ``vrf_spare`` builds the release 1.2 function, so its
+bench is the patched bench of release 1.2 and sign-off's configuration
+``signoff/vrf_spare.toml`` runs it on the patched RTL, on the base's own
+synthesis and on its final netlist. Sign-off's configuration of the ECO,
+``signoff/vrf_metal_eco.toml``, runs the twice-patched bench on the
+twice-patched RTL, on its synthesis with the base's rule and on the ECO's
+final netlist.
+
+``make ci`` runs the twice-patched bench with coverage and mutants, and then
+the base's flow through placement, its floorplan check with the spare rules,
+the equivalence proof of its placed netlist (scan chains and spares
+included) with the patched RTL, and sign-off's early run on the placed
+database. These four steps of the base stand in for those of the compact
+derivative, whose floorplan and flow the base shares, and CI has seventeen
+steps in all. ``make signoff`` builds the six designs to their views, runs
+every project check, those of the base and the ECO among them, and the six
+sign-off configurations, two at a time. The figures of the base's and the
+ECO's runs are given in the run record of the spare base and its metal ECO.
+
+The project's checks run on the base's layout with ``make spare-checks``
+and on the ECO's layout with ``make metal-checks``. Both run the checks of
+the compact derivative with the locked constraints.
+
+=====================  ================================================  ================================================
+Check                  Rule on vrf_spare                                 Rule on vrf_metal_eco
+=====================  ================================================  ================================================
+SLVT share             SLVT cells at most 25% of all cells               the same
+clock tree             slew at every memory clock pin at SS and FF, at   the same
+                       most 227 ps, and the skew of each clock
+accumulator loop       setup and hold of the loop at SS, and its hold    the same
+                       at FF
+scan chains            the 16 chains traced from the layout, spare       the same
+                       flops included, and shifted in simulation
+start from X           no control output unknown after reset, on the     the same
+                       final netlist
+memory clocks          pulses against accesses in the workload window    the same on the twice-patched RTL
+                       on the patched RTL, memory clock-pin power at
+                       most 0.45 of 37.73 mW
+floorplan              the compact die and start of the base, keep-out,  the base's floorplan as reference for the
+                       pins, macros, scan chains, supply pins and the    spares' places, the spares that the ECO took
+                       spare rules with 33 groups                        exempt from the tie-net input rule
+LEF comparison         pins against release 1.1's abstract in edge       the same
+                       order, and a size of 213.3 x 106.65 um
+=====================  ================================================  ================================================
+
+The floorplan check takes the spare rules when ``FLOORPLAN_SPARE_GROUPS``
+gives the number of groups. On the floorplan it requires exactly that many
+groups (``spare_g00`` upward), each with the 18 cells of the mix on their
+masters, and every spare FIXED. On the placed or routed design it requires:
+
+- every spare at its floorplan place, master and orientation, and FIXED,
+- every gate input and every flop's D on the group's tie net
+  ``spare_gNN_low``,
+- each tie net driven by its group's tie cell alone,
+- every spare flop clocked from ``clk`` with its SE on ``scan_en``,
+- no spare over a blockage.
+
+``FLOORPLAN_SPARES_TAKEN`` names a list of the spares that an ECO took,
+whose inputs are on the ECO's nets, and the check then skips them in the
+tie-net input rule. The case ``tests/cases/spare_bad`` makes the spare rules
+fail on DEFs derived from the case ``floorplan_bad``, with two groups wanted:
+
+===========================================  ===============================
+Fault                                        Failing spare rules
+===========================================  ===============================
+none                                         none
+``spare_g01_nor2_1`` left out                group mix, floorplan place
+``spare_g00_xor2_0`` four sites east         floorplan place
+``spare_g01_aoi22_0`` pin B2 on ``rst_n``    tie-net inputs
+no spare at all                              all eight
+===========================================  ===============================
+
+A group count of 0, ``two`` or an empty one must stop the check with exit
+status 2. ``make check-cases`` now runs 16 cases. The start rule's own bad
+input stays the case ``floorplan_compact_bad`` of release 1.4.
+
+Equivalence covers the netlists at three points. CI proves the base's placed
+netlist against the patched RTL. Sign-off's equivalence check proves the
+base's final netlist against the base's synthesis, and the ECO's final
+netlist against the synthesis of the twice-patched RTL. The ECO's proof is
+decided for every register, output, clock, reset and macro input (6 of 6
+items in 168 s), unlike release 1.2's, which leaves 20 multiplier registers
+undecided. The twice-patched synthesis differs from the base's in the
+register bank alone, which ``make metal-synth`` checks module by module.
+
+Sign-off's gate-level runs of the ECO take every run of the twice-patched
+bench, pivot_clamp and one_vertex among them, on the twice-patched
+synthesis and on the ECO's final netlist, each from three random starts and
+from all ones. Its frozen check holds the ports, pins, pin order, outline
+and base layers (the same cells in the same places, fill too) against the
+routed base, and its goals hold the nets rerouted and the cells added,
+removed, resized and moved to the targets of the specification (section
+Tape-out base vrf_spare and metal-only ECO vrf_metal_eco). The structure
+check finds nothing on the spares, whose outputs have no net, so neither
+configuration lists an exception for them.
+
+These are not checked:
+
+- The nine survivors of the extra mutant draws at seeds 2 and 3 stay open.
+- The spares that no ECO takes are checked for their places and
+  connections, but never simulated, since their outputs drive nothing.
+- The chip's wires to the block's pins are not timed, and no chip-level run
+  was made with the views of either level.
+- Power, drop and the timing of paths through the memories rest on the
+  memories' typical-only views.
+
 Readings of the specification
 -----------------------------
 

@@ -4,8 +4,8 @@ include vrf_compact/config.mk
 # SPARE CELLS
 # Groups on a grid of about 20 um, one for each 400 um2 of free rows, placed after the taps and the memory
 # clock gates and before global placement. The band of 5 um along the core's edges is left to the pins'
-# wires, and so are two pin windows (x0 y0 x1 y1 in um, 2 um beyond the pins): the channel between the
-# west tables that the track pins enter, and 20 um in front of the result pins on the east edge.
+# wires, and so are two pin windows (x0 y0 x1 y1 in um): the whole channel between the west tables that
+# the track pins enter, and 20 um in front of the result pins on the east edge, 2 um beyond them.
 export POST_TAPCELL_TCL = flow/spares.tcl
 export SPARE_PITCH = 20
 export SPARE_EDGE_CLEARANCE = 5
