@@ -43,4 +43,12 @@ compact halo 2.16 um (a5558fe)  global rt  +35.7     0         -          0     
 compact halo 2.16 um (a5558fe)  sign-off   +51.3     0         +14.1      0         0    60,651  9,176      compact_layout.rst
 record run 1.4 (1976ed4)        sign-off   +51.3     0         +14.1      0         0    60,651  9,176      release_1_4.rst
 release 1.4 (d58ecbb)           sign-off   +51.3     0         +14.1      0         0    60,651  9,176      release_1_4.rst
+spare, across, 35 grp (none)    global rt  +41.9     0         -          1         -    -       -          spare_layout.rst
+spare, apart, 35 grp (f43d745)  global rt  +35.5     0         -          0         -    -       -          spare_layout.rst
+spare, apart, 35 grp (f43d745)  sign-off   +55.8     0         +9.2       0         0    -       -          spare_layout.rst
+spare, windows, 0.76 (none)     global rt  +38.2     0         -          2         -    -       -          spare_layout.rst
+spare, windows, 0.74 (d82ea60)  global rt  +31.5     0         -          0         -    -       -          spare_layout.rst
+spare, windows, 0.74 (d82ea60)  sign-off   +57.8     0         +6.8       0         0    62,427  9,330      spare_layout.rst
+metal ECO, nearest (none)       final      -50.9     -50.9     +7.8       -         0    62,427  9,330      spare_layout.rst
+metal ECO, roles (d82ea60)      sign-off   +57.8     0         +6.8       -         0    62,427  9,330      spare_layout.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
