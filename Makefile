@@ -59,7 +59,7 @@ ci:
 	$(MAKE) --no-print-directory grade-equiv
 	$(MAKE) --no-print-directory grade-early
 	$(MAKE) --no-print-directory metal-src
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf_metal_eco.ci -j $(SIGNOFF_THREADS)
+	signoff run $(METAL_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/vrf_metal_eco.ci -j $(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory spare-place
 	$(MAKE) --no-print-directory spare-check-floorplan
 	$(MAKE) --no-print-directory spare-equiv

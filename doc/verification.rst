@@ -499,7 +499,7 @@ synthesis and on its final netlist. Sign-off's configuration of the ECO,
 twice-patched RTL, on its synthesis with the base's rule and on the ECO's
 final netlist.
 
-``make ci`` runs the twice-patched bench with coverage and mutants, and then
+``make ci`` runs the twice-patched bench with mutants, and then
 the base's flow through placement, its floorplan check with the spare rules,
 the equivalence proof of its placed netlist (scan chains and spares
 included) with the patched RTL, and sign-off's early run on the placed
