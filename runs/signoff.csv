@@ -68,6 +68,29 @@ vrf_compact,setup_slack_ns,0.05132
 vrf_compact,synth_cells,52810
 vrf_compact,timed_endpoints,41670
 vrf_compact,wire_length_um,408097
+vrf_metal_eco,bench_cycles,21697
+vrf_metal_eco,bench_event_period_cycles,688
+vrf_metal_eco,bench_one_vertex_events,5
+vrf_metal_eco,bench_one_vertex_pass1_tracks_per_cycle,0.502
+vrf_metal_eco,bench_one_vertex_pass2_tracks_per_cycle,0.5
+vrf_metal_eco,bench_one_vertex_results,1135
+vrf_metal_eco,bench_pass1_tracks_per_cycle,0.501
+vrf_metal_eco,bench_pass2_tracks_per_cycle,0.501
+vrf_metal_eco,bench_workload_end_ns,21597
+vrf_metal_eco,bench_workload_start_ns,15519
+vrf_metal_eco,cell_area_um2,9330.22
+vrf_metal_eco,core_area_um2,21384.9
+vrf_metal_eco,die_area_um2,22748.4
+vrf_metal_eco,excepted_endpoints,64
+vrf_metal_eco,exceptions,8
+vrf_metal_eco,hold_slack_ns,0.006813
+vrf_metal_eco,max_delays_ns,1.3
+vrf_metal_eco,period_ns,1
+vrf_metal_eco,power_mw,57.4672
+vrf_metal_eco,setup_slack_ns,0.057794
+vrf_metal_eco,synth_cells,53956
+vrf_metal_eco,timed_endpoints,41736
+vrf_metal_eco,wire_length_um,426270
 vrf_pivot_eco,bench_cycles,21697
 vrf_pivot_eco,bench_event_period_cycles,688
 vrf_pivot_eco,bench_one_vertex_events,5
@@ -91,3 +114,26 @@ vrf_pivot_eco,setup_slack_ns,0.055599
 vrf_pivot_eco,synth_cells,55413
 vrf_pivot_eco,timed_endpoints,41670
 vrf_pivot_eco,wire_length_um,419744
+vrf_spare,bench_cycles,21697
+vrf_spare,bench_event_period_cycles,688
+vrf_spare,bench_one_vertex_events,5
+vrf_spare,bench_one_vertex_pass1_tracks_per_cycle,0.502
+vrf_spare,bench_one_vertex_pass2_tracks_per_cycle,0.5
+vrf_spare,bench_one_vertex_results,1135
+vrf_spare,bench_pass1_tracks_per_cycle,0.501
+vrf_spare,bench_pass2_tracks_per_cycle,0.501
+vrf_spare,bench_workload_end_ns,21597
+vrf_spare,bench_workload_start_ns,15519
+vrf_spare,cell_area_um2,9330.22
+vrf_spare,core_area_um2,21384.9
+vrf_spare,die_area_um2,22748.4
+vrf_spare,excepted_endpoints,64
+vrf_spare,exceptions,8
+vrf_spare,hold_slack_ns,0.006813
+vrf_spare,max_delays_ns,1.3
+vrf_spare,period_ns,1
+vrf_spare,power_mw,57.4659
+vrf_spare,setup_slack_ns,0.057794
+vrf_spare,synth_cells,53950
+vrf_spare,timed_endpoints,41736
+vrf_spare,wire_length_um,424642
