@@ -422,7 +422,8 @@ tape-out base ``vrf_spare``, which is the compact derivative with spare cell
 groups and every module synthesized apart, and the metal-only ECO
 ``vrf_metal_eco``, which changes the PIVOT_MIN clamp on the routed base with
 those spares alone. The figures are those of the working build at commit
-728cd08 and of the project's checks there, not of a record run. The run
+728cd08 and of the project's checks there, which the record run of release
+1.5 (commit b1f4a14) repeated. The run
 record of the spare base and its metal ECO gives them in full.
 
 .. list-table::

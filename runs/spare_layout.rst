@@ -10,7 +10,8 @@ base with ``flow/metal_eco.tcl``. The runs below decided the synthesis
 setting, the pin windows and the target density, and checked the ECO before
 it was taken. All were made in the working build at 8 threads, and the
 figures are those of the working build at commit 728cd08 and of the sign-off
-runs made there, not of a record or release run.
+runs made there. The record run of release 1.5 (commit b1f4a14) gave the
+same figures for both levels.
 
 Synthesis with the register bank kept
 -------------------------------------
