@@ -52,4 +52,5 @@ spare, windows, 0.74 (d82ea60)  sign-off   +57.8     0         +6.8       0     
 metal ECO, nearest (none)       final      -50.9     -50.9     +7.8       -         0    62,427  9,330      spare_layout.rst
 metal ECO, roles (d82ea60)      sign-off   +57.8     0         +6.8       -         0    62,427  9,330      spare_layout.rst
 record run 1.5 (b1f4a14)        sign-off   +57.8     0         +6.8       0         0    62,427  9,330      release_1_5.rst
+release 1.5 (f9d85c2)           sign-off   +57.8     0         +6.8       0         0    62,427  9,330      release_1_5.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
