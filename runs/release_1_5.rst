@@ -81,7 +81,6 @@ base's list is the same without goals' five ECO items and with frozen's four):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  placement    4 of 4 items passed, 30 s
    PASS  grid         7 of 7 items passed, 39 s
    PASS  size         2 of 2 items passed, 42 s
