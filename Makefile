@@ -5,6 +5,7 @@ include Makefile.eco
 include Makefile.grade
 include Makefile.compact
 include Makefile.spare
+include Makefile.lanes
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
