@@ -6,6 +6,7 @@ include Makefile.grade
 include Makefile.compact
 include Makefile.spare
 include Makefile.lanes
+include Makefile.trial
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff

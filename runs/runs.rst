@@ -53,4 +53,9 @@ metal ECO, nearest (none)       final      -50.9     -50.9     +7.8       -     
 metal ECO, roles (d82ea60)      sign-off   +57.8     0         +6.8       -         0    62,427  9,330      spare_layout.rst
 record run 1.5 (b1f4a14)        sign-off   +57.8     0         +6.8       0         0    62,427  9,330      release_1_5.rst
 release 1.5 (f9d85c2)           sign-off   +57.8     0         +6.8       0         0    62,427  9,330      release_1_5.rst
+three lanes (none)              placement  +3.7      0         -          -         -    -       -          lanes3_trial.rst
+three lanes (none)              global rt  +39.8     0         +14.4      3         -    80,061  11,705     lanes3_trial.rst
+three lanes, trials (none)      global rt  +34.9 to  0         -          1 to 11   -    -       -          lanes3_trial.rst
+                                           +39.9
+3 lanes, highest, halo (none)   global rt  +35.6     0         +14.6      0         -    78,704  11,735     lanes3_trial.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
