@@ -48,9 +48,11 @@ trk_ready is low while the clk domain is in reset, between events while
 CTRL.enable is low, while the event to be opened waits for its parity to be
 free, and while the next track has no lane slot. Candidate words are taken
 one a cycle. With trk_valid held high, tracks are taken at LANES per four
-cycles. Words are discarded, dropped or used as the framing rules of the
-specification say (``first`` after reset, a candidate after a track, tracks
-beyond 256).
+cycles. The four-cycle frame starts anew at the end of every clk-domain
+reset, so these cycles take the same places in the frame, counted from the
+end of rst_n, after every reset, whatever its length. Words are discarded,
+dropped or used as the framing rules of the specification say (``first``
+after reset, a candidate after a track, tracks beyond 256).
 
 Result output
 -------------

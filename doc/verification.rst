@@ -79,6 +79,9 @@ Unknown values                              No ready or valid output is unknown 
 Parity timing                               An event offered twice to the idle block at the same frame phase
                                             gives each result word the same number of cycles after its last
                                             word both times.
+Frame after reset                           With trk_valid held high, tracks are taken in LANES places of the
+                                            four-cycle frame, counted from the end of rst_n, and in the same
+                                            places after rst_n of 16, 17, 18 and 19 cycles.
 Throughput                                  Both figures of the section Throughput figures are at least
                                             LANES / 4, and the event period is at most 25 cycles times 28
                                             crossings at two lanes or 24 at three or four.
@@ -114,8 +117,10 @@ hold_records      Two events back to back, res_ready low for 1,000 cycles    Rec
                   after records 1, 31 and 16
 reset_clk         rst_n after track 100 with track 101 offered through the   Reset values after each reset, 156 words          R2, R5, R6
                   reset, aresetn alone in traffic, both during records,      discarded, AXI outputs and trk_ready in reset,
-                  rst_n as the solve starts and inside it, and a 40-cycle    first access after each reset, a 5-candidate
-                  rst_n with results held                                    event after full ones
+                  rst_n as the solve starts and inside it, four rst_n of     first access after each reset, a 5-candidate
+                  16 to 19 cycles, each from a cycle that is a multiple of   event after full ones, tracks in the same
+                  four and followed by an event of 24 tracks, and a          places of the frame after each of the four
+                  40-cycle rst_n with results held
 reset_axi         rst_n, aresetn and both at their minimum length, asserted  One response or none as the reset allows, the     R5
                   in each clk cycle of a table write or read, after odd and  entry old for SLVERR and new for OKAY, no late
                   even numbers of earlier transfers                          replay, registers after the reset
