@@ -152,6 +152,12 @@ Case                                                   Outcome
 =====================================================  ================================================
 AXI write and read valid in the same aclk cycle        Both are accepted. The write is done and answered
                                                        first, then the read, which sees the write.
+Two AXI writes to one register                         Done in the order in which they are accepted,
+                                                       so the later one stays. Each gets its response.
+AXI read and write to one register, overlapping        The read sees every write whose address and data
+                                                       were both accepted no later than the read's
+                                                       address, and no write with neither accepted by
+                                                       then. The order is free otherwise.
 Write of CTRL.enable to 0 during an event              The event and all accepted events finish.
                                                        trk_ready falls at the next event boundary.
 Write of CTRL.enable to 1 with events in flight        Accepted at once. New events open as parity
@@ -170,7 +176,10 @@ AXI transfer accepted, then rst_n alone                Completes with SLVERR and
                                                        transfer is accepted until rst_n has ended.
 AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
                                                        effect, otherwise not. Its response is dropped.
-                                                       Nothing is repeated after the reset.
+                                                       Nothing is repeated after the reset. Whether it
+                                                       takes effect depends only on when aresetn falls
+                                                       against the transfer's handshakes, and is the
+                                                       same for every register and table.
 Words on trk_data during rst_n                         Not accepted (trk_ready low). After the reset,
                                                        words are discarded up to the next ``first``.
 =====================================================  ================================================

@@ -123,7 +123,9 @@ reset_clk         rst_n after track 100 with track 101 offered through the   Res
                   40-cycle rst_n with results held
 reset_axi         rst_n, aresetn and both at their minimum length, asserted  One response or none as the reset allows, the     R5
                   in each clk cycle of a table write or read, after odd and  entry old for SLVERR and new for OKAY, no late
-                  even numbers of earlier transfers                          replay, registers after the reset
+                  even numbers of earlier transfers, then aresetn in each    replay, registers after the reset, the table and
+                  of 11 cycles of a table write and of a BEAM_X write        BEAM_X writes agreeing at each cycle, first
+                                                                             access after each reset
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
@@ -134,9 +136,11 @@ framing           Words before ``first``, events of 32, 32 and 5             DRO
 registers         Table load and read-back, staging register, partial        SLVERR and read data 0 for every access error,    R6
                   strobes, unmapped and read-only offsets, unused bits,      tables and beamline unchanged after refused
                   write and read in one cycle, address and data apart,       accesses, STATUS.event open, idle only after the
-                  slow bready and rready, accesses while not idle,           last record, CLEAR during discards
-                  CTRL.enable cleared inside an event, 24 events without     STATUS.idle polled from a random cycle after
-                  tracks with CTRL.enable cleared during the solve           each event without tracks (C9)
+                  overlapped writes and reads on one register, bready        last record, CLEAR during discards
+                  and rready held, slow bready and rready, accesses while    STATUS.idle polled from a random cycle after
+                  not idle, CTRL.enable cleared inside an event, 24 events   each event without tracks (C9)
+                  without tracks with CTRL.enable cleared during the solve   each overlapped read against the order of
+                                                                             acceptance
 random            Random and saturating table contents and beamline,         Counters and status at the end                    R2, R4
                   events with random fields, repeated and late candidates,
                   words before ``first``, up to 260 tracks, random gaps,
