@@ -37,7 +37,9 @@ if [ $status -ne 1 ]; then
   echo "compare_netlists: the first comparison ended with exit $status, not with differences"
   exit 1
 fi
-python3 - "$out/first.json" > "$out/differing.txt" <<'PYTHON'
+# $(failing REPORT): the register pins that a comparison's diagnosis lists as differing, paired by name
+failing() {
+  python3 - "$1" <<'PYTHON'
 import json, sys
 report = json.load(open(sys.argv[1]))
 for point in report["diagnosis"]["failing"]:
@@ -45,18 +47,34 @@ for point in report["diagnosis"]["failing"]:
         sys.exit(f"compare_netlists: points paired by behaviour: {point['golden']} and {point['candidate']}")
     print(point["golden"])
 PYTHON
+}
+
+failing "$out/first.json" | LC_ALL=C sort -u > "$out/differing.txt"
 [ -s "$out/differing.txt" ] || { echo "compare_netlists: no differing point listed"; exit 1; }
 
 # PROOF OF THE REST
-# With those pins left out on both sides, every other register pin and output must be proved equal.
-python3 "$scripts/cut_registers.py" "$golden" "$candidate" "$out/in" "$out/differing.txt"
-status=0
-compare rest || status=$?
-if [ $status -ne 0 ]; then
-  tail -5 "$out/rest.out"
-  echo "compare_netlists: the rest is not proved equal (exit $status)"
-  exit 1
-fi
+# With those pins left out on both sides, every other register pin and output must be proved equal. The
+# checker's diagnosis may list only some of the differing pins (a run under load listed 3 of 9), so a
+# rest that fails with further named pins adds them and is compared again, up to four rounds.
+for round in 1 2 3 4; do
+  python3 "$scripts/cut_registers.py" "$golden" "$candidate" "$out/in" "$out/differing.txt"
+  status=0
+  compare rest || status=$?
+  [ $status -eq 0 ] && break
+  if [ $status -ne 1 ] || [ $round -eq 4 ]; then
+    tail -5 "$out/rest.out"
+    echo "compare_netlists: the rest is not proved equal (exit $status, round $round)"
+    exit 1
+  fi
+  failing "$out/rest.json" > "$out/more.txt"
+  if [ ! -s "$out/more.txt" ] || [ -z "$(LC_ALL=C sort "$out/more.txt" | LC_ALL=C comm -23 - "$out/differing.txt")" ]; then
+    tail -5 "$out/rest.out"
+    echo "compare_netlists: the rest is not proved equal and names no new differing pin (round $round)"
+    exit 1
+  fi
+  echo "round $round: $(wc -l < "$out/more.txt") more differing pins"
+  LC_ALL=C sort -u "$out/differing.txt" "$out/more.txt" -o "$out/differing.txt"
+done
 grep -h "EQUIVALENT" "$out/rest.out"
 
 # POINTS
