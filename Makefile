@@ -7,6 +7,7 @@ include Makefile.compact
 include Makefile.spare
 include Makefile.lanes
 include Makefile.trial
+include Makefile.ci
 
 SIGNOFF_CONFIG := signoff/vrf.toml
 SIGNOFF_DIR := build/signoff
@@ -16,7 +17,7 @@ SIGNOFF_JOBS ?= 2
 # --record or --release for the whole run of make signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench mutants equiv early ci signoff check-eco-margins picture
+.PHONY: all bench mutants equiv early signoff check-eco-margins picture
 
 all: place
 
@@ -36,36 +37,6 @@ equiv: $(FLOW_DIR)/placed.v
 # CONSTRAINTS BEFORE ROUTING
 early: $(FLOW_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(SIGNOFF_DIR)/vrf.early -j $(SIGNOFF_THREADS)
-
-# CONTINUOUS INTEGRATION
-# Function with coverage and mutants, the release 1.2 patch and its bench, the memory clock gates, the flow
-# through placement, the floorplan rules, equivalence of the placed netlist with the RTL, and the
-# constraints on the placed design; then the speed grade's bench at 909 ps, its flow through placement,
-# floorplan rules, equivalence and constraints; last, the bench and mutants of the twice-patched RTL of
-# the metal ECO, and the spare base's flow through placement, floorplan rules with its spare groups,
-# equivalence and constraints. The spare base is the compact derivative with spares, so its steps stand in
-# for the derivative's, which keeps the run near 20 minutes.
-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/vrf.ci -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/vrf_pivot_eco.ci -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory check-memory-clocks
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory grade-src
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/vrf_1100.ci -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory grade-place
-	$(MAKE) --no-print-directory grade-check-floorplan
-	$(MAKE) --no-print-directory grade-equiv
-	$(MAKE) --no-print-directory grade-early
-	$(MAKE) --no-print-directory metal-src
-	signoff run $(METAL_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/vrf_metal_eco.ci -j $(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory spare-place
-	$(MAKE) --no-print-directory spare-check-floorplan
-	$(MAKE) --no-print-directory spare-equiv
-	$(MAKE) --no-print-directory spare-early
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO, of the
