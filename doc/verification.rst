@@ -74,6 +74,8 @@ Idle                                        A read of STATUS that returns idle =
                                             result still to come.
 First access                                A transfer offered in the first cycle after a reset is accepted
                                             within 8 aclk cycles.
+First transfer after rst_n                  A read offered from the end of rst_n alone is accepted on the
+                                            third rising aclk edge after it, in both phases of aclk.
 Unknown values                              No ready or valid output is unknown after reset (four-state
                                             simulators only).
 Parity timing                               An event offered twice to the idle block at the same frame phase
@@ -119,8 +121,10 @@ reset_clk         rst_n after track 100 with track 101 offered through the   Res
                   reset, aresetn alone in traffic, both during records,      discarded, AXI outputs and trk_ready in reset,
                   rst_n as the solve starts and inside it, four rst_n of     first access after each reset, a 5-candidate
                   16 to 19 cycles, each from a cycle that is a multiple of   event after full ones, tracks in the same
-                  four and followed by an event of 24 tracks, and a          places of the frame after each of the four
-                  40-cycle rst_n with results held
+                  four and followed by an event of 24 tracks, rst_n of 16    places of the frame after each of the four,
+                  and 17 cycles released in each phase of aclk with a read   the cycle in which that read is accepted
+                  offered from the release, and a 40-cycle rst_n with
+                  results held
 reset_axi         rst_n, aresetn and both at their minimum length, asserted  One response or none as the reset allows, the     R5
                   in each clk cycle of a table write or read, after odd and  entry old for SLVERR and new for OKAY, no late
                   even numbers of earlier transfers, then aresetn in each    replay, registers after the reset, the table and
@@ -598,13 +602,178 @@ configuration lists an exception for them.
 
 These are not checked:
 
-- The nine survivors of the extra mutant draws at seeds 2 and 3 stay open.
+- The nine survivors of the extra mutant draws at seeds 2 and 3 stay open
+  in this release. Release 1.6 answers them below.
 - The spares that no ECO takes are checked for their places and
   connections, but never simulated, since their outputs drive nothing.
 - The chip's wires to the block's pins are not timed, and no chip-level run
   was made with the views of either level.
 - Power, drop and the timing of paths through the memories rest on the
   memories' typical-only views.
+
+Release 1.6
+-----------
+
+Release 1.6 hardens the bench ahead of the three-lane derivative. The bench
+changes by additions only. No run is removed, renamed or shortened, no check
+is loosened, and the watchdog and the 40 s total stay. The new cases join
+existing runs, and none joins workload or one_vertex, so the recorded
+figures do not move (21,697 cycles, 0.501 in both passes, 688 cycles an
+event). The two ready drivers of the AXI monitor gain a flag that holds
+BREADY or RREADY low. With the flag clear they drive what they drove
+before. The model is unchanged, and both patches in ``eco/`` still apply at
+fuzz 0, 333 to 335 lines further down.
+
+The interface document now states the order of two writes to one register
+and of a read and a write that overlap on one, that whether a transfer cut
+by aresetn takes effect depends only on where aresetn falls against its
+handshakes, that the four-cycle frame starts anew at the end of every
+clk-domain reset, and on which aclk edge the slave takes its first transfer
+after rst_n alone.
+
+Release 1.5's extra draws at seeds 2 and 3 on the twice-patched RTL left
+nine survivors. Each was traced to what the bench never did.
+
+==========  ==========================================  =================================================  ===============
+Mutant      Change                                      Case that catches it                               Run
+==========  ==========================================  =================================================  ===============
+9 (2)       ``have_aw`` stuck at 0 in the AXI slave's   A second write offered in the cycle after the      registers
+            AWREADY                                     first's handshakes, and again behind BREADY held
+                                                        low for 14 aclk edges
+90 (2)      ``aw_take`` stuck at 1 on the write         Random address, data and strobes on each channel   registers
+            address register                            after its handshake, with the data 0 to 6 aclk
+                                                        edges after the address and the reverse
+103 (3)     ``w_take`` stuck at 1 on the write data     The same case                                      registers
+            register
+25 (3)      ``state != WAIT`` stuck at 0 in the         aresetn at 11 clk offsets across a table write     reset_axi
+            register bank's clock-gate enable           and a BEAM_X write, which must agree on whether
+                                                        the write took effect, with the first access
+                                                        and a read-back after each
+107 (2)     The frame counter's slot not cleared by     Four rst_n pulses of 16 to 19 cycles from each     reset_clk
+            the clk reset                               frame position, each followed by an event of 24
+                                                        tracks, whose tracks must be taken in the same
+                                                        places of the frame every time
+6 (2)       ``aclk_reset_seen`` stuck at 0 in the       Not caught                                         -
+            register bank
+26 (2)      Bit 14 of the solver's ``l20_19``           Not caught                                         -
+            inverted at its output
+20 (3)      Bit 2 of refit lane 1's curvature sum       Not caught                                         -
+            inverted at its lower-bound comparison
+92 (3)      Refit lane 0's ``valid[4]`` inverted as     Not caught                                         -
+            the enable of ``curvature_late``
+==========  ==========================================  =================================================  ===============
+
+Four of the nine change nothing that a port can show. The reasons come from
+reading the RTL and, for mutant 20, from a comparison over every input
+value. None is a proof that sign-off accepts.
+
+- 20: the comparison is with -131,072, a multiple of 8, and bit 2 moves the
+  sum within its own block of 8, so the result never changes. All 2^24
+  values of the 24-bit sum give the same result.
+- 26: the inversion sits on the register's output, which its own hold path
+  feeds back, so the held bit flips at every gated edge. The register is
+  loaded at offset 19 and read only at offset 21, two edges later, so the
+  reader always sees the true value. Sum reads come only in frame slot 0,
+  so no two loads are closer.
+- 92: with the enable inverted, ``curvature_late`` takes the current value
+  at every gated edge but the valid[4] edge, and still holds the track's
+  own value when offset 5 reads it. A refit lane loads once a frame, so no
+  second track arrives within the three cycles that would show it.
+- 6: with aresetn alone the register bank runs one extra read of the last
+  read address. No register clears on a read, the read ends within three
+  clk cycles, and the AXI side drops its response because aresetn lasts at
+  least 8 aclk cycles.
+
+We ran sign-off's mutants check on the twice-patched RTL again for the
+default draw and the draws at seeds 2 and 3, and for the first time at
+seeds 4 and 1. The figures give the mutants caught over all modules and in
+control logic. The default, seed 2, 3 and 4 runs used the bench with the
+cases above. The seed 1 run also had the case for the first transfer after
+rst_n, which was written for its survivor 14 and adds 188 cycles to
+reset_clk.
+
+=============  ==================  ==================  =====================================
+Draw           Release 1.5 bench   Release 1.6 bench   Survivors left
+=============  ==================  ==================  =====================================
+Default        26 of 30, 19 of 20  26 of 30, 19 of 20  6, 18, 26, 28, 91 (release 1.1's five,
+                                                       with the reasons given above)
+Seed 2         27 of 30, 18 of 20  28 of 30, 20 of 20  6, 26
+Seed 3         28 of 30, 18 of 20  29 of 30, 19 of 20  20, 92 (control)
+Seed 4         not run             30 of 30, 19 of 20  103 (control)
+Seed 1         not run             28 of 30, 19 of 20  25, 28, 98 (control)
+=============  ==================  ==================  =====================================
+
+Seed 3 and seed 4 also proved three and two more mutants equivalent, which
+sign-off then drew again.
+
+The seed 4 draw was not used to write any case. Its one survivor and the
+three left at seed 1 were traced the same way. For 25, 28 and 103 a trace of
+every output port in every cycle of the twelve runs gave the same values
+with and without the mutant.
+
+- 103 (seed 4): the solver's gate enable takes ``~|valid``. A slot is in
+  the valid chain only while the solver is busy, and the chain is empty
+  when the solve ends, so the gate is open in every cycle. The extra pulses
+  fall in cycles in which every register with an enable holds, and the
+  registers without one are read only by registers that reload them for
+  their own slot first.
+- 25 (seed 1): the solver's ``busy`` stuck at 1 feeds only the same gate,
+  with the same effect.
+- 28 (seed 1): bit 14 of ``z0_16`` inverted at its output, the kind of
+  mutant 26 above. It is loaded at offset 16 and read at offset 20, four
+  gated edges later.
+- 98 (seed 1): ``done_before`` takes the inverse of ``written[5]``, so pass
+  two starts one cycle later. After an event without tracks, trk_ready and
+  the records come one cycle late, with every word the same. No document
+  gives the number of cycles from the end of a solve to pass two, so a case
+  written from the documents cannot catch it. It stays open as a weakness
+  of the bench, and the documents would first have to fix that cycle.
+- 14 (seed 1): the first synchronizer flop of the clk reset is not reset,
+  so the clk domain leaves reset one edge early. The new case catches it
+  (``read offered at the end of a 17-cycle rst_n was taken 3.5 ns after it,
+  expected 5.5 ns``).
+
+Lane counts
+~~~~~~~~~~~
+
+The RTL is written for two to four lanes, and only the two-lane build had
+been run. ``make lanes-src`` copies the twice-patched RTL with the top's
+LANES default set to 3 and to 4, and ``make lanes-function`` runs
+sign-off's design, bench and coverage checks on each copy
+(``signoff/lanes3.toml``, ``signoff/lanes4.toml``). ``make lanes3-mutants``
+runs the mutants check at three lanes. The bench reads the lane count from
+the ID register. The copies are no level, and nothing was synthesized or
+laid out from them here.
+
+==========================  ==============  ==============  ===================
+Figure                      Two lanes       Three lanes     Four lanes
+==========================  ==============  ==============  ===================
+Bench runs passing          12 of 12        12 of 12        10 of 12
+Pass one, tracks a cycle    0.501 (0.5)     0.750 (0.75)    0.687 (1.0)
+Pass two, tracks a cycle    0.501 (0.5)     0.750 (0.75)    1.000 (1.0)
+Event period, cycles        688 (700)       517 (600)       424 (600)
+Coverage, lines, branches   99.9%, 98.6%    99.9%, 98.6%    not judged
+Mutants, all, control       26/30, 19/20    26/30, 19/20    not run
+==========================  ==============  ==============  ===================
+
+The bars are in parentheses. At four lanes the workload and one_vertex runs
+fail on pass one. The input unit holds an event's tracks until the solver
+has read every sum of the event before, which is the four-lane hold of the
+specification (section Shared-resource schedule) and review case C5. In the
+workload run the second event's first track word is accepted at cycle
+15,840 and the hold ends at cycle 15,957. Every later event waits 106
+cycles. The first word is already taken, so the wait counts in pass one,
+while pass two keeps 1.0. The result words match the model. Both runs stay
+in as listed misses in ``signoff/pending``, with coverage, which stops at
+the failed run. No change is made to the RTL in this release. The
+four-lane event period was printed by a scratch copy of the bench, since
+the run fails before it prints its own.
+
+At three lanes the survivors are the two-lane kinds (mutants 6, 20 and 91
+of that draw), an inverted bit of refit lane 2's ``gain_cot`` that is read
+after an even number of gated edges (17), and the event buffer's clock-gate
+enable (15), which sign-off sets aside at two lanes but could not decide in
+time at three.
 
 Readings of the specification
 -----------------------------
