@@ -5,6 +5,54 @@ The notes give each release of the block, newest first, with its commit, the
 verdicts of its release run and the figures of its record run. The run
 records under ``runs/`` hold the reports behind them.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 2b4f32f. It hardens the testbench ahead of the
+three-lane derivative, runs it at three and four lanes, places a three-lane
+trial in the release 1.1 outline, and brings CI back within 20 minutes with
+sign-off's early check on every level. ``rtl/``, ``constraints/``, the
+layouts and their settings are unchanged, so the six levels rebuild with
+their release 1.5 figures.
+
+- Bench. The bench grows by additions only: AXI writes with address and data
+  apart, overlapped writes and reads on one register, BREADY and RREADY
+  held, random channel values after each handshake (registers), aresetn at
+  11 clk offsets across a table write and a register write (reset_axi), and
+  four rst_n pulses from each frame position and two releases in both aclk
+  phases (reset_clk). No run is removed, renamed or shortened, and no check
+  is loosened. The interface document states the outcome for each of these
+  cases. Of the nine survivors of release 1.5's extra draws, five are now
+  caught and four change nothing that a port can show. A new draw at seed 4
+  catches 30 of 30 and 19 of 20, and its one survivor only adds clock
+  pulses in idle cycles (verification plan, section Release 1.6).
+- Lane counts. The bench passes at three lanes (0.75 tracks a cycle in both
+  passes, 517 cycles an event). At four lanes pass one reaches 0.687 against
+  1.0, because of the specification's four-lane hold (review case C5). The
+  two runs stay as listed misses, and the RTL is not changed.
+- Three-lane trial. Synthesized with vrf's settings, the three-lane copy has
+  68,843 cells and starts placement at 61.5% in the release 1.1 outline,
+  against its 54%. Placed setup at SS is +3.7 ps and the loop's +53.9 ps.
+  Global route leaves 3 M4 gcell edges over by one track each, south of the
+  memory row (``runs/lanes3_trial.rst``).
+- CI. ``make ci`` runs 27 steps in 15 groups side by side at pinned thread
+  counts. Sign-off's early check runs on the placed vrf, vrf_1100 and
+  vrf_spare and on the synthesized vrf_compact, vrf_pivot_eco and
+  vrf_metal_eco. On those netlists four scan exceptions can match no path
+  before scan insertion, which the pending list records as a tool row.
+- The comparison of netlists behind release 1.2's ECO now proves the rest
+  again with every differing register pin that a failed proof names. The
+  first record run stopped there when the checker's first diagnosis named
+  3 of the 9 changed pins.
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 04c2296, gave ``SIGNOFF PASS`` on vrf (28 passed), vrf_1100,
+vrf_compact, vrf_spare and vrf_metal_eco (29 passed each) and ``SIGNOFF OPEN
+vrf_pivot_eco (not signed off): 28 passed; open: equiv``, with every project
+check passing and the figures of ``runs/signoff.csv`` unchanged
+(``runs/release_1_6.rst``). At commit 2b4f32f, ``.ci/run`` in a fresh clone
+with an empty HOME passed all 27 steps in 623 s.
+
 Release 1.5
 -----------
 
