@@ -687,10 +687,10 @@ value. None is a proof that sign-off accepts.
 We ran sign-off's mutants check on the twice-patched RTL again for the
 default draw and the draws at seeds 2 and 3, and for the first time at
 seeds 4 and 1. The figures give the mutants caught over all modules and in
-control logic. The default, seed 2, 3 and 4 runs used the bench with the
-cases above. The seed 1 run also had the case for the first transfer after
-rst_n, which was written for its survivor 14 and adds 188 cycles to
-reset_clk.
+control logic, with the final bench, which includes the case for the first
+transfer after rst_n written for seed 1's survivor 14 (188 cycles more in
+reset_clk). The default draw and seeds 2 to 4 gave the same counts and
+survivors before that case was added.
 
 =============  ==================  ==================  =====================================
 Draw           Release 1.5 bench   Release 1.6 bench   Survivors left

@@ -58,7 +58,7 @@ three lanes (d81b0ad)           global rt  +39.8     0         +14.4      3     
 three lanes, trials (d81b0ad)   global rt  +34.9 to  0         -          1 to 11   -    -       -          lanes3_trial.rst
                                            +39.9
 3 lanes, high, halo (d81b0ad)   global rt  +35.6     0         +14.6      0         -    78,704  11,735     lanes3_trial.rst
-mutant draws 1.6 (7541823)      mutants    -         -         -          -         -    -       -          release_1_6.rst
+mutant draws 1.6 (6b1aa4c)      mutants    -         -         -          -         -    -       -          release_1_6.rst
 lanes 3 and 4 bench (6b1aa4c)   bench      -         -         -          -         -    -       -          release_1_6.rst
 first record 1.6 (b43284a)      ECO pts    -         -         -          -         -    -       -          release_1_6.rst
 record run 1.6 (04c2296)        sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_6.rst
