@@ -53,6 +53,16 @@ check passing and the figures of ``runs/signoff.csv`` unchanged
 (``runs/release_1_6.rst``). At commit 2b4f32f, ``.ci/run`` in a fresh clone
 with an empty HOME passed all 27 steps in 623 s.
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 2b4f32f, gave ``SIGNOFF PASS vrf: 29 passed``, ``SIGNOFF PASS
+vrf_1100: 30 passed``, ``SIGNOFF PASS vrf_compact: 30 passed``, ``SIGNOFF
+PASS vrf_spare: 30 passed``, ``SIGNOFF PASS vrf_metal_eco: 30 passed`` and
+``SIGNOFF FAIL vrf_pivot_eco (not signed off): 29 passed; failed: equiv``,
+the last on release 1.2's equivalence row alone, with the lock and record
+checks and every project check passing. Its sign-off stage was run a second
+time in the same clone after the disk filled during the first
+(``runs/release_1_6.rst``).
+
 Release 1.5
 -----------
 

@@ -62,4 +62,5 @@ mutant draws 1.6 (6b1aa4c)      mutants    -         -         -          -     
 lanes 3 and 4 bench (6b1aa4c)   bench      -         -         -          -         -    -       -          release_1_6.rst
 first record 1.6 (b43284a)      ECO pts    -         -         -          -         -    -       -          release_1_6.rst
 record run 1.6 (04c2296)        sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_6.rst
+release 1.6 (2b4f32f)           sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_6.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
