@@ -5,6 +5,7 @@ include Makefile.eco
 include Makefile.grade
 include Makefile.compact
 include Makefile.spare
+include Makefile.lanes3
 include Makefile.lanes
 include Makefile.trial
 include Makefile.ci
@@ -40,13 +41,13 @@ early: $(FLOW_DIR)/placed.def
 
 # SIGN-OFF
 # From a clean checkout to GDS and the hand-off views of release 1.1, of the release 1.2 ECO, of the
-# speed grade, of the compact derivative, of the spare base and of its metal ECO, then the project's own
-# checks, the sign-off command on the six designs, two at a time with their output in
-# build/signoff/NAME.log, and the ECO's margins against release 1.1. Each runs whatever the others give,
-# and the target fails if any failed.
-SIGNOFF_NAMES := vrf vrf_pivot_eco vrf_1100 vrf_compact vrf_spare vrf_metal_eco
+# speed grade, of the compact derivative, of the spare base, of its metal ECO and of the three-lane
+# derivative, then the project's own checks, the sign-off command on the seven designs, two at a time with
+# their output in build/signoff/NAME.log, and the ECO's margins against release 1.1. Each runs whatever
+# the others give, and the target fails if any failed.
+SIGNOFF_NAMES := vrf vrf_pivot_eco vrf_1100 vrf_compact vrf_spare vrf_metal_eco vrf_lanes3
 
-signoff: views eco-views grade-views compact-views spare-views metal-views metal-synth metal-src
+signoff: views eco-views grade-views compact-views spare-views metal-views metal-synth metal-src lanes3-views
 	status=0; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(addprefix signoff-,$(SIGNOFF_NAMES)) || status=1; \

@@ -1261,3 +1261,219 @@ base layers                          unchanged    the same cells in the same pla
 
 The masks that change must be metal and via layers only. The ECO's final
 netlist is proved equivalent to the synthesis of the twice-patched RTL.
+
+Three-lane derivative vrf_lanes3
+--------------------------------
+
+The derivative ``vrf_lanes3`` is the twice-patched function of release 1.5
+at three lanes and 1.0 GHz, in an outline of its own sized for a start of
+54%. Its source is the twice-patched copy with the top's LANES at 3, as
+``make lanes-src`` writes it, and no RTL is written for it. Function,
+ports, registers, clocks, modes, port budgets, uncertainty and OCV are those
+of ``vrf``, the locked constraints are used unchanged, since none of them
+names a lane instance or a coordinate, and the macro's cell name stays
+``vrf``. At two lanes an event of 256 tracks and 32 candidates takes 688
+cycles, 28 crossings at 1.0 GHz. At three lanes the bench measures 0.750
+tracks a cycle in each pass and 517 cycles an event on the RTL, inside the
+600 cycles of 24 crossings, so one block serves 24 crossings.
+
+Outline
+~~~~~~~
+
+The outline is sized on the three-lane synthesis, which uses ``vrf``'s
+settings (release 1.1's dont-use list and the default effort): 68,843 cells,
+9,804.3 um2 of cells, 859.1 um2 of scan growth on 11,785 flops and 5,920.1
+um2 of macros, 16,583.5 um2 in all. A start of 54% needs a core of 30,710
+um2. With release 1.1's margin of 2.16 um a 2:1 die has a core of h x (2h +
+4.32) um, and the row count h / 0.27 comes out at 455.
+
+=================  =================  =================  =================
+Item               455 rows           456 rows           Release 1.1
+=================  =================  =================  =================
+core (um)          250.02 x 122.85    250.56 x 123.12    234.36 x 115.02
+core area (um2)    30,715.0           30,848.9           26,956.1
+die (um)           254.34 x 127.17    254.88 x 127.44    238.68 x 119.34
+die area (um2)     32,344.4           32,482.9           28,484.1
+start              53.99%             53.76%             53.9%
+=================  =================  =================  =================
+
+The die of 455 rows is fixed at the derivative's freeze and is a goal of
+the limits (at most 32,344.5 um2); 456 rows break it. The floorplan check
+(``make lanes3-check-floorplan``) holds the die at exactly 254.34 x 127.17
+um and the start at 54% +- 0.5%. Half a percent of the core is about 155
+um2 of cells, so a synthesis setting that grows or shrinks the cell area by
+more than that leaves the band, and is a finding for the pending list, not a
+new outline.
+
+Floorplan
+~~~~~~~~~
+
+The regions keep the west-to-east order of the data flow (section
+Floorplan): the third lane is a third band of the lane column in the west,
+and the third refit lane stands beside the other two in the east. The macro
+positions come from a width and a height budget across the new core, not
+from release 1.1's fractions of its width.
+
+================  ============================================================  ==========
+Part              Contents, west to east (um)                                   Width (um)
+================  ============================================================  ==========
+west tables       tables 16.72, halo 1.08, strip 1.07                           18.87
+logic column 1    input, three lanes, solver                                    78.79
+bank block        halo 1.08, bank 8.36, channel 16 (adders and loop             34.88
+                  forwarding, strips inside), bank 8.36, halo 1.08
+logic column 2                                                                  3.53
+east block        strip 1.00, halo 1.08, event buffer 0 16.72, halo 1.08,       71.47
+                  event buffer 1 16.72, channel 16 (read registers), gain
+                  table 16.72, halo 1.08, strip 1.07
+logic column 3    three refit lanes, output, under and beside the keep-out      42.48
+================  ============================================================  ==========
+
+Macros, halos and strips take 125.22 um of the 250.02 um core, as in the
+compact derivative. Column 2 keeps the compact derivative's 3.53 um. Columns
+1 and 3 share the other 121.27 um as release 1.1's widths (71.50 and 33.00
+um) grown by the cell area that each holds, from the two-lane synthesis of
+the patched RTL to the three-lane one: 5,361.5 to 6,610.6 um2 for the input,
+the lanes and the solver (1.233), and 1,408.4 to 2,028.3 um2 for the refit
+lanes and the output (1.440). That gives 88.16 and 47.52 um, scaled by 0.894
+to the room there is. The settings put the bank channel's centre at 115.10
+um (MACRO_CHANNEL_X) and the gain table's east edge at 205.39 um
+(MACRO_EAST_X) from the core's west edge.
+
+In height, the event buffers (84 um) stand 21.60 um above the core's south
+edge (MACRO_BUFFER_Y), which leaves a strip of 21.60 um to the south and
+17.25 um to the north of the pair. The south strip is the wider one because
+it also holds the input unit, the AXI interface and the register bank next
+to the south pins. Centred and set down on the 2.16 um grid, as release 1.1
+places them, the buffers would leave 17.28 um to the south and 21.57 um to
+the north. The rows stop 2.16 um short of each macro's south and north edges
+(MACRO_ROWS_HALO_Y, as in the compact derivative), so that the wires that
+turn at the pair's corners find tracks with no cell pins under them. The
+sum banks stand in two columns of two about the core's middle, and the gain
+table is top-aligned with the buffers with the vertex memory under it, as
+in release 1.1. The first placement, with the pair centred at 19.44 um and
+release 1.1's halo, left two M4 gcell edges one track over at the south-west
+corner of event buffer 0 (run record of release 1.7). Positions queried
+from the floorplan (lower-left corners in the die, in um):
+
+================  ===========  =========================
+Macro             Orientation  vrf_lanes3 (um)
+================  ===========  =========================
+weight table      MY           2.16, 2.16
+phi table         MY           2.16, 82.08
+sum banks 0, 1    MY           100.87, 34.56 and 62.64
+sum banks 2, 3    R0           125.23, 34.56 and 62.64
+event buffer 0    R0           140.24, 23.76
+event buffer 1    MY           158.06, 23.76
+gain table        MY           190.78, 64.80
+vertex memory     MY           201.42, 49.68
+================  ===========  =========================
+
+The sum banks, the forwarding muxes and the three lanes' feeds stay in one
+region around the loop: the banks' channel holds the adders and the
+forwarding, and the lanes lie west of it in column 1.
+
+East-west demand past the event buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories block M1 to M4, so a wire that passes the buffer pair from
+west to east runs either on M6 over it or on M2 and M4 through the strips
+of rows to its south and north. Release 1.6's trial left three M4 gcell
+edges one track over in those strips. ``make lanes3-demand`` counts the
+nets from the netlist, with each unit on the side of the pair that the
+floorplan gives it (input, lanes, solver and the west tables in the west;
+refit lanes, output, gain table and vertex memory in the east; event buffer
+0's pins face west and event buffer 1's face east):
+
+=======================================================  ====
+Nets between a unit on each side                         Nets
+=======================================================  ====
+shared by both event buffers (write data, address and    145
+enables into buffer 0's west pins and buffer 1's east
+pins)
+west tables to the gain table (table loading)            77
+solver to the vertex memory                              53
+input to the vertex memory                               5
+lanes, input and solver to the refit lanes and output    8
+nets that reach units on both sides and more             4
+read data of the pair into one 2:1 mux at the top        128
+level, which can stand on one side only
+in all                                                   420
+=======================================================  ====
+
+The lane-to-solver nets stay in column 1 and do not pass the pair. The
+top-level glue, the register bank, the accumulator and the AXI interface
+can stand on either side and are not in the count, which is why the trial
+(whose placement put the solver east of the pair) read 297 nets with pins
+on both sides.
+
+The track budget of the strips, on the horizontal layers M2 (0.036 um
+pitch) and M4 (0.048 um), with the 25% reserve that the global router keeps
+on M2 to M5:
+
+======  ==========  ==========  ==========  ===========================
+Strip   Height      M2 tracks   M4 tracks   After the 25% reserve
+======  ==========  ==========  ==========  ===========================
+south   21.60 um    600         450         787
+north   17.25 um    479         359         628
+both                                        1,415
+======  ==========  ==========  ==========  ===========================
+
+The demand of 420 nets takes 30% of the budget, against 297 of 1,130
+tracks (26%) in the trial's strips of 15.12 and 15.90 um, which still left
+three edges over. The average does not bind: the trial's overflow stood at
+the corners of the pair and south of the east bank column, where wires
+turn around the macros and the strips' own cells use the same layers. The
+strips give 25% more tracks in all, and 43% more on the south side, and
+each placement and global route is judged on the worst gcells there.
+
+Pins
+~~~~
+
+Every signal pin keeps its release 1.1 edge, layer, shape and place in the
+order along its edge, read from the placed release 1.1 layout, scaled to the
+longer edges, on track, at least two tracks apart and inside its window
+(section Compact derivative vrf_compact, Pins).
+
+=====  ====================================================  =====  ==================  ==================
+Edge   Pins                                                  Layer  vrf_lanes3 (um)     Release 1.1 (um)
+=====  ====================================================  =====  ==================  ==================
+west   98 track pins (trk_*), 0.096 um apart                 M4     66.204 to 76.140    62.124 to 71.436
+east   66 result pins (res_*), below the keep-out            M4     25.932 to 49.116    24.300 to 46.092
+south  157 pins: clocks and resets at the centre, AXI4-Lite  M5     41.148 to 246.060   38.604 to 230.892
+       and scan
+=====  ====================================================  =====  ==================  ==================
+
+The west tables leave a window of 37.92 um between them (44.16 to 82.08 um).
+
+Grid, bump points and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has release 1.1's layers and strap plan on the new outline. The
+bump points stay at the chip's 40 um pitch for each rail on the M9 straps,
+at release 1.1's places:
+
+=====  ==============================================  =============  ======
+Rail   x (um)                                          y (um)         Points
+=====  ==============================================  =============  ======
+VDD    17.16, 57.16, 97.16, 137.16, 177.16, 217.16     20, 60, 100    18
+VSS    27.16, 67.16, 107.16, 147.16, 187.16, 227.16    20, 60, 100    18
+=====  ==============================================  =============  ======
+
+The next columns (257.16 um for VDD, 267.16 um for VSS) and the next row
+(140 um) fall outside the die. With the goal of 78.0 mW the current per
+point rises by (78 + 22.5) / (56.88 + 22.5) = 1.27 over release 1.2, so the
+drop estimate rises from 1.48% to about 1.9%, against the limit of 3% on
+each rail. The last VDD column stands 37.2 um from the east edge (21.5 um in
+release 1.1), over the third refit lane and the output logic, so the first
+drop map is read there before detailed routing.
+
+Timing, power and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing budgets are those of ``vrf`` (section Timing budgets), setup at
+SS with 5% OCV and hold at SS and FF in both modes. SLVT cells are allowed
+where a path needs them, up to 25% of all cells. Each pass carries at least
+LANES / 4 = 0.75 tracks a cycle, and the event period is at most 600
+cycles. The work per event is the same at three lanes, so power in the
+workload window is held to release 1.2's 39.1 nJ an event plus 3% over 517
+cycles: at most 78.0 mW.

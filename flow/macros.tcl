@@ -89,7 +89,13 @@ foreach bank $banks spot $spots {
 lassign [memory_size u_event_buffer_0.u_macro] buffer_width buffer_height
 lassign [memory_size u_vertex_memory.u_macro] vertex_width vertex_height
 set east_x [macro_position MACRO_EAST_X 0.85]
-set buffer_y [expr {$middle_y - $buffer_height / 2}]
+# A level with an outline of its own may give the buffers' south edge from a height budget, as
+# MACRO_BUFFER_Y in um from the core's south edge; by default they are centred and set down on the grid.
+if {[info exists ::env(MACRO_BUFFER_Y)]} {
+  set buffer_y [expr {$core_y0 + $::env(MACRO_BUFFER_Y)}]
+} else {
+  set buffer_y [expr {$middle_y - $buffer_height / 2}]
+}
 set gain_x [expr {$east_x - $table_width}]
 set gain_y [expr {$buffer_y + $buffer_height - $table_height}]
 place_memory u_gain_table.u_macro $gain_x $gain_y MY
