@@ -460,3 +460,45 @@ record of the spare base and its metal ECO gives them in full.
      - No project check compares the layers of two GDS files, so a change of a base layer by the ECO would go unseen.
      - Sign-off's frozen check keeps the base layers of the routed base (the same cells in the same places, fill too). The route comparison names the masks from the layers of the rerouted nets' old and new wires and vias.
      - Sign-off's frozen check of vrf_metal_eco, 5 of 5 items with base_layers. The routed run's record names M1 to M7 and V1 to V6 as the masks that change, and no base layer.
+
+
+Release 1.7
+-----------
+
+Cases L1 to L3 come from a reading of the plan of release 1.7, the
+three-lane derivative ``vrf_lanes3`` in an outline of its own sized for a
+start of 54%, and of its limits. The reading confirmed the outline
+arithmetic (455 rows, a core of 250.02 x 122.85 um, a start of 53.99% and a
+die of 254.34 x 127.17 um), the power goal (1.03 x 39.1 nJ over 517 ns, 77.96
+mW), the throughput bars against the 517 cycles an event of the bench, the
+pin windows on each edge and the port budgets, which are ``vrf``'s. The
+figures of the level's layout are given in the run record of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - low
+     - At 455 rows the start band of 54% +- 0.5% is only -151 to +156 um2 of cells. A synthesis setting that adds 1% of cell area starts at 54.53% and fails, and 456 rows give a die of 32,482.9 um2, over the goal, so re-deriving the row count leaves no legal outline when the area grows and moves a published outline when it shrinks.
+     - The die is fixed at 254.34 x 127.17 um from the trial's synthesis. The level synthesizes with ``vrf``'s settings, as the trial did, and a start outside 53.5% to 54.5% is a finding in the pending list, not a new outline.
+     - The level's floorplan check (start and die), seen to fail in tests/cases/floorplan_lanes3_bad, and sign-off's die_area_um2 goal.
+   * - L2
+     - low
+     - The drop estimate scaled by power density. The next bump columns (257.16 and 267.16 um) and row (140 um) fall outside the die, so each rail keeps 18 points, and the current per point rises by (78 + 22.5) / (56.88 + 22.5) = 1.27, to about 1.9% of drop. The last VDD column lies 37.2 um from the east edge (21.5 um in release 1.1), over the third refit lane and the output logic.
+     - The specification states about 1.9% and 18 points a rail, and the first drop map over the east strip is read before detailed routing.
+     - Sign-off's drop check in the workload window, and the first drop map in the level's run record.
+   * - L3
+     - low
+     - The size check allows 1.5 times the limits' cells, so 138,000 admits about 207,000 cells, three times the trial's 68,843.
+     - No change. Each level's limits hold twice its estimate, as ``vrf``'s 100,000 for 50,000, and the level's synthesis is also held by its start band (L1), which a growth of 1% already fails.
+     - The level's floorplan check and sign-off's size check.
+
+Forwarding at distance two, which the two-lane frame never uses, is
+exercised at three lanes. The one-vertex run, with every other bench run,
+passes on the level's final netlist in sign-off's gate-level simulation.
