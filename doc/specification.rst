@@ -1477,3 +1477,13 @@ LANES / 4 = 0.75 tracks a cycle, and the event period is at most 600
 cycles. The work per event is the same at three lanes, so power in the
 workload window is held to release 1.2's 39.1 nJ an event plus 3% over 517
 cycles: at most 78.0 mW.
+
+The memory clock gates are those of release 1.1, and every memory clock
+pin must pulse exactly in the cycles with an access. Release 1.1 also holds
+the clock-pin power in the window to 0.45 of release 1.0's ungated 37.73 mW,
+for an access duty of 0.34 to 0.42 at two lanes. At three lanes each event
+makes the same accesses in 517 cycles in place of 688, so the duty rises to
+0.45 to 0.57 with the gates exact, and the same clock-pin energy per event
+is 0.45 x 688 / 517 = 0.599 of the baseline (22.6 mW). That is the level's
+bar in its memory clock check. Against 0.45 the level reads 17.93 mW (0.475),
+which that bar would fail.
