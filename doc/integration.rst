@@ -276,6 +276,65 @@ under the names of the table in section Views. The macro's cell name stays
 folders and must not mix them with each other or with those of another
 level.
 
+Three-lane derivative vrf_lanes3
+--------------------------------
+
+The derivative is release 1.5's function (the PIVOT_MIN register with its
+clamp on the whole word) at three lanes and 1.0 GHz. It carries 0.75 tracks
+a cycle in each pass and takes 517 cycles for an event of 256 tracks and 32
+candidates, so one block serves 24 crossings of 25 ns (600 cycles), where a
+two-lane block serves 28. The chip's trigger therefore time-multiplexes four
+blocks fewer. It takes the place of the 1.0 GHz block in the chip's
+floorplan in a larger outline, and the chip must move its wires to the new
+pin positions.
+
+These change for the chip:
+
+- The macro is 254.34 x 127.17 um (32,344.4 um2, 1.136 of release 1.1's),
+  and the LEF's SIZE says so.
+- Every signal pin has a new position along its edge. The positions scale
+  with the edge's length and are snapped to the layer's tracks, and the
+  track pins stay between the two west tables.
+- The ID register reads 0x56524603, 0x56524600 + LANES (Luckau-VRF
+  interface description, section Registers), and software can take the
+  lane count from it.
+
+=====  ============================  =====  ==================  ==================
+Edge   Pins                          Layer  vrf_lanes3 (um)     Release 1.1 (um)
+=====  ============================  =====  ==================  ==================
+west   98 track pins (trk_*)         M4     66.204 to 76.140    62.124 to 71.436
+east   66 result pins (res_*)        M4     25.932 to 49.116    24.300 to 46.092
+south  157 clock, reset, AXI4-Lite   M5     41.148 to 246.060   38.604 to 230.892
+       and scan pins
+=====  ============================  =====  ==================  ==================
+
+These stay as in release 1.1:
+
+- the ports, their names and directions, and each pin's layer, shape, edge
+  and place in the order along its edge,
+- the port budgets outside the block, the clocks (1.0 GHz and 500 MHz from
+  one source, at most 20 ps between the pins) and the func and shift modes,
+- the 16 scan chains with their ports and clocks (11,785 scan flops),
+- the memory views, the M8 and M9 strap plan (the straps continue at their
+  pitch across the wider die), the monitor keep-out of 20 x 20 um at the
+  northeast corner,
+- the 18 bump points a rail of the drop analysis (section Supply and
+  keep-out). The next columns and row fall outside the die, and the last VDD
+  column stands 37.2 um from the east edge.
+
+The supply pins are the VDD and VSS straps on M8 and M9 as in release 1.1.
+Sign-off holds the ports and the pin order against the rebuilt release 1.1
+layout. The project's LEF check (``make lanes3-check-lef``) compares the
+derivative's abstract with release 1.1's by pin name, direction, use, layer,
+edge and order along each edge, and its size with 254.34 x 127.17 um.
+
+``make lanes3-views`` builds the hand-off views into
+``build/vrf_lanes3/views`` under the names of the table in section Views:
+GDS, LEF, the netlist, SPEF and SDC, and the Liberty models at SS and FF,
+each corner written in a session of its own. The macro's cell name stays
+``vrf``, so a chip build must take every view from that one folder and must
+not mix them with those of another level.
+
 Figures that rest on typical-only memory views
 ----------------------------------------------
 

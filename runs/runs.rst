@@ -63,4 +63,10 @@ lanes 3 and 4 bench (6b1aa4c)   bench      -         -         -          -     
 first record 1.6 (b43284a)      ECO pts    -         -         -          -         -    -       -          release_1_6.rst
 record run 1.6 (04c2296)        sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_6.rst
 release 1.6 (2b4f32f)           sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_6.rst
+lanes3, pair centred (none)     global rt  +38.2     0         -          2         -    -       -          lanes3_layout.rst
+lanes3, halo 2.16 um (none)     global rt  +36.8     0         -          0         -    -       -          lanes3_layout.rst
+lanes3, pair 21.6 up (none)     global rt  +39.3     0         -          0         -    -       -          lanes3_layout.rst
+lanes3, both (9385b82)          global rt  +37.4     0         +13.7      0         -    76,261  11,390     lanes3_layout.rst
+lanes3, both (9385b82)          final      +41.9     0         +12.7      0         0    76,261  11,390     lanes3_layout.rst
+lanes3, both (9385b82)          sign-off   +50.1     0         +12.6      0         0    76,261  11,390     lanes3_layout.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
