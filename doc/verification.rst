@@ -775,6 +775,52 @@ after an even number of gated edges (17), and the event buffer's clock-gate
 enable (15), which sign-off sets aside at two lanes but could not decide in
 time at three.
 
+Release 1.7
+-----------
+
+The bench and the RTL are those of release 1.6, and both are locked. The
+three-lane copy is now the level ``vrf_lanes3``, judged by its own sign-off
+configuration (``signoff/vrf_lanes3.toml``), which replaces the
+function-only configuration of release 1.6. ``make lanes3-function`` and
+``make lanes3-mutants`` run that configuration's function checks. The
+four-lane copy keeps its function-only configuration and its listed
+misses.
+
+Sign-off's function checks on the level, in the record run of release 1.7:
+
+==========================  ======================================================
+Check                       Result
+==========================  ======================================================
+bench                       12 of 12 runs, 0.750 tracks a cycle in each pass (bar
+                            0.75), 517 cycles an event (bar 600)
+coverage                    99.9% of lines (888 of 889), 98.6% of branches (426 of
+                            432), the six points of two lanes uncovered
+mutants                     27 of 30 (one proved equivalent, one set aside by
+                            rule), 19 of 20 in the control draw
+gatesim                     every run on the synthesized and the final netlist,
+                            from three random starts and from all ones
+==========================  ======================================================
+
+The one-vertex run on the final netlist, from each of the four starts,
+matches the model on all 1,135 result words of its five events, with 0.7500
+tracks a cycle in both passes. Forwarding at distance two, which the
+two-lane frame never uses, runs in it.
+
+The survivors are those of release 1.6's draw at three lanes, with the same
+reasons: mutants 6, 20 and 91 of the two-lane kinds, and mutant 17, an
+inverted bit of refit lane 2's ``gain_cot`` that is read after an even
+number of gated edges. Release 1.6's undecided mutant 15, the event
+buffer's clock-gate enable, is not a survivor of this draw.
+
+The scan shift through all 16 chains (11,785 scan flops), the start from
+unknown values on the final netlist at three lanes, and the memory clock
+check run on the level as on ``vrf`` (``make lanes3-checks``). Every memory
+clock pin pulses exactly in its access cycles. The clock-pin power in the
+window is 17.93 mW, 0.475 of release 1.0's 37.73 mW, against the level's
+bar of 0.599 (specification, section Three-lane derivative vrf_lanes3).
+Against release 1.1's bar of 0.45 the check fails, which the first run of
+the level's checks showed.
+
 Readings of the specification
 -----------------------------
 
@@ -804,8 +850,8 @@ Not covered
   which need far more cycles than the runs allow.
 - A register read in the cycle of a hardware update, whose cycle the bench
   cannot place from the ports. CLEAR during discards is only bounded.
-- Lane counts other than the default, since the bench does not override
-  LANES.
+- Four lanes beyond the function checks of its copy. Three lanes is the
+  level ``vrf_lanes3``.
 - The saturating stages of the solve and of the vertex record positions at
   their bounds, which the saturation run does not build.
 - Scan, which has its own shift simulation.

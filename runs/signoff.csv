@@ -68,6 +68,29 @@ vrf_compact,setup_slack_ns,0.05132
 vrf_compact,synth_cells,52810
 vrf_compact,timed_endpoints,41670
 vrf_compact,wire_length_um,408097
+vrf_lanes3,bench_cycles,20153
+vrf_lanes3,bench_event_period_cycles,517
+vrf_lanes3,bench_one_vertex_events,5
+vrf_lanes3,bench_one_vertex_pass1_tracks_per_cycle,0.75
+vrf_lanes3,bench_one_vertex_pass2_tracks_per_cycle,0.75
+vrf_lanes3,bench_one_vertex_results,1135
+vrf_lanes3,bench_pass1_tracks_per_cycle,0.75
+vrf_lanes3,bench_pass2_tracks_per_cycle,0.75
+vrf_lanes3,bench_workload_end_ns,20052
+vrf_lanes3,bench_workload_start_ns,15519
+vrf_lanes3,cell_area_um2,11372.5
+vrf_lanes3,core_area_um2,30715
+vrf_lanes3,die_area_um2,32344.4
+vrf_lanes3,excepted_endpoints,64
+vrf_lanes3,exceptions,8
+vrf_lanes3,hold_slack_ns,0.002631
+vrf_lanes3,max_delays_ns,1.3
+vrf_lanes3,period_ns,1
+vrf_lanes3,power_mw,66.0922
+vrf_lanes3,setup_slack_ns,0.053049
+vrf_lanes3,synth_cells,68833
+vrf_lanes3,timed_endpoints,49284
+vrf_lanes3,wire_length_um,505511
 vrf_metal_eco,bench_cycles,21697
 vrf_metal_eco,bench_event_period_cycles,688
 vrf_metal_eco,bench_one_vertex_events,5
