@@ -150,6 +150,34 @@ of release 1.1 puts it. The track input budget is met with it there (the
 worst setup path at SS on the final layout has +50.1 ps in sign-off), so no
 fence was added. The layout picture is ``runs/layout_lanes3.png``.
 
+A clean build differs
+---------------------
+
+The level takes its pin positions from the placed release 1.1 layout. In
+the working tree that layout had been placed again after the floorplan
+script changed, and its pins differed from a clean build's at 281 of 323
+pins, with the same edges and windows. The record run of release 1.7, from
+a fresh clone, therefore placed the level with other pin positions, and its
+figures are those of the release (``runs/release_1_7.rst``):
+
+==================================  ==============  ==============
+Figure (flow's report, final)       Working tree    Record run
+==================================  ==============  ==============
+Setup at SS, clk                    +41.9 ps        +45.7 ps
+Hold at FF                          +12.7 ps        +3.5 ps
+Hold buffers                        2,140           2,033
+Cells (area)                        76,261          76,032
+                                    (11,390.0 um2)  (11,372.5 um2)
+Global route overflow               0               0
+Router violations                   0               0
+==================================  ==============  ==============
+
+Sign-off read +50.1 ps and +12.6 ps on the working tree's layout and +53.0
+ps and +2.6 ps (shift, FF) on the record run's. Sign-off's frozen check
+failed on the working tree's layout against its older release 1.1 routed
+layout (244 pins out of order on the east edge) and passed once that
+layout was routed again from the same placement, and in the record run.
+
 Drop at the east edge
 ---------------------
 
