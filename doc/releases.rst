@@ -5,6 +5,64 @@ The notes give each release of the block, newest first, with its commit, the
 verdicts of its release run and the figures of its record run. The run
 records under ``runs/`` hold the reports behind them.
 
+Release 1.7
+-----------
+
+Release 1.7 is commit 951cedb. It adds the level ``vrf_lanes3``, the
+twice-patched function of release 1.5 at three lanes and 1.0 GHz. At three
+lanes an event of 256 tracks and 32 candidates takes 517 cycles, so one
+block serves 24 crossings where the two-lane block serves 28. ``rtl/``,
+``constraints/``, ``tb/`` and ``eco/`` are unchanged and locked, and the
+six released levels rebuild beside it with their figures.
+
+- Outline. 455 rows, a core of 250.02 x 122.85 um and a die of 254.34 x
+  127.17 um (32,344.4 um2), fixed at the derivative's freeze and held by
+  its floorplan check with a start of 54% +- 0.5% (53.99%). The pins keep
+  release 1.1's edges, layers, shapes and order, and the 18 bump points a
+  rail stay at release 1.1's places.
+- Floorplan. The macros stand from a width and a height budget at the new
+  outline, and the specification counts the nets that pass the event
+  buffers (420) against the tracks of the strips beside them (1,415 on M2
+  and M4 after the reserve). The first placement left two M4 edges one
+  track over at the south-west corner of event buffer 0. With the buffers
+  21.6 um up and the rows 2.16 um short of each macro's south and north
+  edges, global route has no overflow and the router no violation
+  (``runs/lanes3_layout.rst``).
+- Closure. Setup +53.0 ps at SS, hold +2.6 ps (shift, FF) and +13.4 ps
+  (func, FF), no SLVT cell. Power in the workload window 66.09 mW against
+  78.0 (34.2 nJ an event against release 1.2's 39.1 nJ), drop 1.75%,
+  0.75 tracks a cycle in each pass and 517 cycles an event. The one-vertex
+  run passes on the final netlist at 0.75, and the loop has +107.2 ps of
+  setup at SS and +46.1 ps of hold at FF.
+- Memory clocks. Every memory clock pin still pulses exactly in its access
+  cycles. The level's clock-pin bar is 0.599 of release 1.0's 37.73 mW,
+  the same energy per event as release 1.1's 0.45 at 688 cycles. It reads
+  17.93 mW (0.475), which release 1.1's bar would fail.
+- CI. ``make ci`` runs 35 steps in 16 groups. vrf_lanes3 is synthesized,
+  placed and judged by its floorplan check, equivalence and sign-off's
+  early check. The release 1.2 ECO, the compact derivative and the metal
+  ECO give the early check their synthesis taken through their base's
+  floorplan, after the scan swap, so the three tool rows of release 1.6
+  leave the pending list.
+- The design review adds cases L1 to L3 of the release 1.7 plan.
+
+The record run, ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ab6db19, gave ``SIGNOFF PASS`` on vrf (28 passed), vrf_1100,
+vrf_compact, vrf_spare, vrf_metal_eco and vrf_lanes3 (29 passed each) and
+``SIGNOFF OPEN vrf_pivot_eco (not signed off): 28 passed; open: equiv``. It
+wrote vrf_lanes3's figures to ``runs/signoff.csv`` and left the other six
+levels' figures unchanged. Its make exited 2 on the level's memory clock
+check at release 1.1's bar, which commit 7f854fe replaced with the level's
+own (``runs/release_1_7.rst``). At commit 4dbdf11, ``.ci/run`` in a fresh
+clone with an empty HOME passed all 35 steps in 650 s.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 951cedb, gave ``SIGNOFF PASS vrf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, ``SIGNOFF PASS vrf_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+``SIGNOFF PASS vrf_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults``, ``SIGNOFF PASS vrf_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults``,
+``SIGNOFF PASS vrf_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``, ``SIGNOFF PASS vrf_lanes3: 30 passed; not applicable: antenna, rebuilt, levels, faults`` and
+``SIGNOFF FAIL vrf_pivot_eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults``, the last on release 1.2's equivalence row
+alone, with the lock and record checks and every project check passing.
+
 Release 1.6
 -----------
 

@@ -70,4 +70,5 @@ lanes3, both (9385b82)          global rt  +37.4     0         +13.7      0     
 lanes3, both (9385b82)          final      +41.9     0         +12.7      0         0    76,261  11,390     lanes3_layout.rst
 lanes3, both (9385b82)          sign-off   +50.1     0         +12.6      0         0    76,261  11,390     lanes3_layout.rst
 record run 1.7 (ab6db19)        sign-off   +53.0     0         +2.6       0         0    76,032  11,373     release_1_7.rst
+release 1.7 (951cedb)           sign-off   +53.0     0         +2.6       0         0    76,032  11,373     release_1_7.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
