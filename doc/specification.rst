@@ -1487,3 +1487,39 @@ makes the same accesses in 517 cycles in place of 688, so the duty rises to
 is 0.45 x 688 / 517 = 0.599 of the baseline (22.6 mW). That is the level's
 bar in its memory clock check. Against 0.45 the level reads 17.93 mW (0.475),
 which that bar would fail.
+
+Hand-off contract: pin tables and timing models
+-----------------------------------------------
+
+The chip builds on two views of each level: its pins and its Liberty
+models. From release 1.8 both are held to a fixed reference, with no change
+of RTL, constraints, testbench, outline, floorplan or placement.
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+Each level's hand-off model of each corner (SS and FF) is timed in a top
+that instantiates the block alone. The top takes the functional
+constraints at its own ports: both clocks, the port budgets, the driving
+cell BUFx4_ASAP7_75t_L on every input and 10 fF on every output, the
+uncertainties and the exceptions on ports. The final netlist of the same
+level is timed flat under the same constraints with that corner's
+extracted parasitics. For every port the worst setup slack and the worst
+hold slack of the two timings are compared.
+
+The port budgets count from the clock arrival at a reference register near
+the mean arrival of the block's registers, a pin that the top cannot name.
+Both timings therefore take the budgets as numbers: the reference
+register's early and late clock arrival in the flat timing of that corner
+is added to each budget, so that both see the same arrival and required
+times at the block's edge that the functional constraints give.
+
+The tolerance is 5 ps on every port, at both corners, for setup and hold.
+The model holds each port's arcs as tables over the slew and load that the
+top gives, interpolated between the table's index points, and it reduces
+the port's net inside the block to a pin capacitance, so a difference of a
+few ps remains on an exact model. 5 ps is also below the 8 ps hold
+uncertainty of every clk and aclk port path, so a model within it cannot
+make the top read a hold check as met that the flat timing misses by more
+than the uncertainty covers. A port beyond the tolerance is a finding: it is
+listed with its figure and cause, and the check fails.
