@@ -1,5 +1,6 @@
 include tools/tools.mk
 include Makefile.flow
+include Makefile.pins
 include Makefile.checks
 include Makefile.eco
 include Makefile.grade
