@@ -35,6 +35,16 @@ export MACRO_ROWS_HALO_Y = 1.08
 export POST_TAPCELL_TCL = flow/memory_gates.tcl
 export PDN_TCL = flow/pdn.tcl
 
+# PINS
+# Every signal pin stands where the outline's pin table puts it. The pins are placed at the pin placement
+# step, after the global placement without pins, as the pin placer placed them when the table was
+# written: with all pins placed before it, the flow would skip that global placement. The pin placer then
+# finds every pin placed. The regions of flow/pins.tcl, set after the macros, stay an input of the
+# global placement without pins, which draws each unplaced pin's nets to its region; without them that
+# placement, and the whole layout, came out otherwise.
+export PIN_TABLE = pins/release_1_1.pins
+export PRE_IO_PLACEMENT_TCL = flow/pins_table.tcl
+
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export PLACE_DENSITY = 0.60

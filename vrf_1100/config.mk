@@ -5,8 +5,8 @@ include flow/config.mk
 export SDC_FILE = vrf_1100/constraints/layout.sdc
 export LAYOUT_SDC_FILE = vrf_1100/constraints/layout.sdc
 
-# FLOORPLAN
-# The grade replaces the 1.0 GHz block in the chip's floorplan, so its pins are not placed anew: each
-# stands where the placed release 1.1 layout has it.
-export POST_MACRO_PLACE_TCL = flow/pins_frozen.tcl
-export FROZEN_PINS_DEF = build/flow/placed.def
+# PINS
+# The grade replaces the 1.0 GHz block in the chip's floorplan, so it takes release 1.1's pin table. The
+# pins are placed after the macros, and the flow then skips the global placement without pins.
+export POST_MACRO_PLACE_TCL = flow/pins_table.tcl
+export PRE_IO_PLACEMENT_TCL =

@@ -26,6 +26,9 @@ export MACRO_BUFFER_Y = 21.60
 export MACRO_ROWS_HALO_Y = 2.16
 
 # PINS
-# Each signal pin keeps its edge, layer, shape and place in the order of the placed release 1.1 layout.
-export POST_MACRO_PLACE_TCL = flow/pins_ordered.tcl
-export FROZEN_PINS_DEF = build/flow/placed.def
+# From the outline's pin table, after the macros, and the flow then skips the global placement without
+# pins. Each signal pin keeps its edge, layer and place in the order along the edge of release 1.1's
+# table, by the rules of flow/pins_ordered.tcl, which derived it.
+export PIN_TABLE = pins/lanes3.pins
+export POST_MACRO_PLACE_TCL = flow/pins_table.tcl
+export PRE_IO_PLACEMENT_TCL =
