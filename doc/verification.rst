@@ -821,6 +821,39 @@ bar of 0.599 (specification, section Three-lane derivative vrf_lanes3).
 Against release 1.1's bar of 0.45 the check fails, which the first run of
 the level's checks showed.
 
+Release 1.8
+-----------
+
+The bench, the RTL and the constraints are those of release 1.7. Release
+1.8 adds three checks on the hand-off views, each seen to fail on a bad
+input in a case of ``tests/cases``:
+
+==================  ===============================================  ==========================
+Check               What it holds                                    Case
+==================  ===============================================  ==========================
+pin rules           the three pin tables against the regions, the    ``pin_rules_bad``: one pin
+                    windows, the tracks, the layers and the edge     out of its region, one off
+                    order that derived them                          track, one on M5, two
+                                                                     swapped
+pins                each level's final layout and LEF abstract       ``pin_table_bad``: one pin
+                    against its outline's table, by name, layer      moved by one M5 track
+                    and rectangle
+timing models       each level's SS and FF models in a top of the    ``model_driving_cell_bad``:
+                    block alone against the flat timing of its       a model written with the
+                    final netlist, port by port, within 5 ps         driving cell
+==================  ===============================================  ==========================
+
+The pin and model checks run on all seven levels in ``make checks``, and CI
+runs the pin check on the four layouts that it places. A port beyond the
+model check's tolerance is a finding. It is listed in ``signoff/pending``
+under a key ``check_models:LEVEL:CORNER:PORT`` (each part may hold ``*``)
+with its figure and cause, and the check then reports it as open. A port
+beyond the tolerance and not listed fails the check, and so does a session
+that does not run to its end, a port timed in only one of the two timings
+or a flat timing whose numeric budgets give other slacks than the
+reference registers. The model case runs the check with an empty pending
+list.
+
 Readings of the specification
 -----------------------------
 
