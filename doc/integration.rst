@@ -84,6 +84,29 @@ the Liberty view gives it. Each input port drives one buffer inside the
 block, and each output is driven by one buffer. The budgets were checked
 with a BUFx4_ASAP7_75t_L driving each input and 10 fF on each output.
 
+Pin assignment
+--------------
+
+Each level's pin assignment is the pin table of its outline, a text file in
+the repository with one row a signal pin: the port, its edge, layer and
+rectangle in um from the die's lower left corner. The chip's floorplan and
+its wires to the block are built from the table.
+
+==================================================  =====================  ===================
+Levels                                              Pin table              Die (um)
+==================================================  =====================  ===================
+``vrf``, ``vrf_pivot_eco``, ``vrf_1100``            pins/release_1_1.pins  238.68 x 119.34
+``vrf_compact``, ``vrf_spare``, ``vrf_metal_eco``   pins/compact.pins      213.30 x 106.65
+``vrf_lanes3``                                      pins/lanes3.pins       254.34 x 127.17
+==================================================  =====================  ===================
+
+Every level places its signal pins from its table, and the project's pin
+check (``make checks``) holds the pins of each level's final layout and of
+its LEF abstract to the table by name, layer and rectangle. The tables of
+the three outlines list the ports in the same order along each edge. The
+supply pins are the M8 and M9 straps (section Supply and keep-out) and are
+not in the tables.
+
 Clocks
 ------
 
@@ -334,6 +357,42 @@ GDS, LEF, the netlist, SPEF and SDC, and the Liberty models at SS and FF,
 each corner written in a session of its own. The macro's cell name stays
 ``vrf``, so a chip build must take every view from that one folder and must
 not mix them with those of another level.
+
+Timing models against the layout
+--------------------------------
+
+Each level's models of SS and FF are timed in a top that holds the block
+alone, under the function mode's constraints at the top's ports, and
+compared port by port with the flat timing of the level's final netlist and
+SPEF (Luckau-VRF specification, section Hand-off contract: pin tables and
+timing models). Most ports agree within the tolerance of 5 ps. The ports
+beyond it are listed in ``signoff/pending`` with their figures, and the
+run record of release 1.8 gives every level and corner. A chip that times
+the block by its models must allow for the following:
+
+- The models' delay arcs (clock to output and the clock tree path) are
+  nominal, while their setup and hold checks already carry the block's
+  OCV. The chip's own derates apply to the delay arcs. With the block's 5%
+  the outputs agree with the flat timing within 3 ps, and left nominal they
+  read up to 29 ps of setup and 32 ps of hold better at SS.
+- scan_in, rst_n and aresetn are bounded inside the block (1,000 ps and 300
+  ps from the pin, clock latency ignored), and the block's sign-off meets
+  those bounds. The models hold them as setup and recovery arcs that carry
+  the clock insertion, and read 132 to 316 ps better than the flat timing.
+  Their figures in a top timed with the models must not be taken as
+  margin.
+- The track inputs' nets inside the block are long (20 to 32 fF at the
+  pin), and the models reduce them to a pin capacitance. On hold the
+  models read up to 12.5 ps better than the flat timing (vrf_compact at
+  SS), so a top timed with the models keeps 13 ps of hold margin at the
+  track pins, or times the block flat from its netlist and SPEF.
+- Elsewhere a model beyond the tolerance reads worse than the flat timing,
+  by up to 21 ps. The layout tool that writes the models times a cell with
+  two inputs on one net more pessimistically than OpenSTA, and reads
+  res_ready's paths slower in some levels.
+- The models carry arcs to scan_out, which the function mode leaves
+  untimed by a false path, because the writer leaves out exceptions that
+  end at a pin. The chip keeps that false path in its function mode.
 
 Figures that rest on typical-only memory views
 ----------------------------------------------

@@ -1495,6 +1495,50 @@ The chip builds on two views of each level: its pins and its Liberty
 models. From release 1.8 both are held to a fixed reference, with no change
 of RTL, constraints, testbench, outline, floorplan or placement.
 
+Pin tables
+~~~~~~~~~~
+
+Each outline has one pin table, which is the pin assignment of every level
+in that outline. A row gives the port, its edge, layer and rectangle in um
+from the die's lower left corner, one signal pin a line. The supply pins
+are the grid's M8 and M9 straps and are not listed.
+
+=====================  ===================================================  ===================
+Table                  Levels                                               Die (um)
+=====================  ===================================================  ===================
+pins/release_1_1.pins  ``vrf``, ``vrf_pivot_eco``, ``vrf_1100``             238.68 x 119.34
+pins/compact.pins      ``vrf_compact``, ``vrf_spare``, ``vrf_metal_eco``    213.30 x 106.65
+pins/lanes3.pins       ``vrf_lanes3``                                       254.34 x 127.17
+=====================  ===================================================  ===================
+
+The tables were written by ``scripts/pin_table.py`` (``make pin-tables``)
+from the final layouts of the clean release build of release 1.7 (commit
+951cedb), and the levels that share an outline had the same pins there. The
+positions are the ones that the region script of release 1.1 and the order
+script of the derivatives gave, and the tables are held to those rules
+(``make check-pin-rules``): each pin on its edge and layer (M4 on the west
+and east edges, M5 on the south edge), centred on a track, inside its
+region (release 1.1's pins by their centre, as the pin placer holds them)
+or its window (the derivatives' pins whole, as the order script holds
+them), the derivatives' pins at least two tracks apart, and the same order
+of ports along each edge in all three tables.
+
+Every level places its signal pins from its table at the step where its
+pins were placed before, so that every other step keeps its inputs:
+
+- ``vrf`` at the pin placement step, after the global placement without
+  pins. The pin placer then finds every pin placed. The regions of the
+  region script are still set after the macros, because the global
+  placement without pins draws each unplaced pin's nets to its region. A
+  build without them placed every cell elsewhere.
+- The other levels after macro placement, and the flow then skips the
+  global placement without pins. No level reads another level's layout for
+  its pins.
+
+The pin check (``make checks``) compares the pins of each level's final
+layout and of its LEF abstract with the table, by name, layer and
+rectangle, and fails on any difference.
+
 Timing model check
 ~~~~~~~~~~~~~~~~~~
 
