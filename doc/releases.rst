@@ -5,6 +5,51 @@ The notes give each release of the block, newest first, with its commit, the
 verdicts of its release run and the figures of its record run. The run
 records under ``runs/`` hold the reports behind them.
 
+Release 1.8
+-----------
+
+Release 1.8 is commit 1b57998. It makes the block's pins and timing models
+a contract with the chip. RTL, constraints, bench, outlines, floorplans and
+placement settings are those of release 1.7, and every layout comes out as
+in release 1.7.
+
+- Pin tables. Each outline has a committed pin table, written from the
+  final layouts of release 1.7's release build and checked against the
+  rules that derived it: ``pins/release_1_1.pins`` for vrf, vrf_pivot_eco
+  and vrf_1100, ``pins/compact.pins`` for vrf_compact, vrf_spare and
+  vrf_metal_eco, and ``pins/lanes3.pins`` for vrf_lanes3. Every level
+  places its signal pins from its table, vrf at the pin placement step and
+  the derivatives after the macros, and no level reads another level's
+  build for its pins. vrf keeps its pin regions as an input of the global
+  placement without pins, which a build without them showed.
+- Layouts. Every level's floorplan, placed, global route and final DEF,
+  GDS and views equal release 1.7's clean build, but for the status of vrf's
+  and vrf_pivot_eco's pins (FIXED in place of PLACED).
+- Pin check. Each level's final layout and LEF against its table, in
+  ``make checks``, and in CI on the four layouts that it places.
+- Timing model check. Each level's SS and FF models in a top of the block
+  alone against the flat timing of its final netlist, within 5 ps a port.
+  No level is within it on every port. The findings (scan_in and the
+  resets under bounds that ignore clock latency, the track inputs' lumped
+  nets, and the layout tool's timing of cells with tied inputs) are listed
+  in ``signoff/pending``, and the check reads open on all seven.
+- CI. ``make ci`` runs 40 steps in 17 groups, and the derivatives no longer
+  wait for vrf's placement.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 1b57998, gave ``SIGNOFF PASS vrf: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, ``SIGNOFF PASS`` with 30 passed on
+vrf_1100, vrf_compact, vrf_spare, vrf_metal_eco and vrf_lanes3 (not
+applicable: antenna, rebuilt, levels, faults), and ``SIGNOFF FAIL
+vrf_pivot_eco (not signed off): 29 passed; failed: equiv``, release 1.2's
+tool row, with the same 20 registers undecided after 1,069 s. Its lock
+check passed and its record check passed 25 of 25 on all seven levels
+against the figures of release 1.7, unchanged, so no record run was made.
+Every project check passed, and the model check read open on all seven. At
+commit 1b57998, ``.ci/run`` in a fresh clone with an empty HOME passed all
+40 steps in 600 s, with the release run's checks beside it
+(``runs/release_1_8.rst``).
+
 Release 1.7
 -----------
 

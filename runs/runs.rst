@@ -71,4 +71,9 @@ lanes3, both (9385b82)          final      +41.9     0         +12.7      0     
 lanes3, both (9385b82)          sign-off   +50.1     0         +12.6      0         0    76,261  11,390     lanes3_layout.rst
 record run 1.7 (ab6db19)        sign-off   +53.0     0         +2.6       0         0    76,032  11,373     release_1_7.rst
 release 1.7 (951cedb)           sign-off   +53.0     0         +2.6       0         0    76,032  11,373     release_1_7.rst
+vrf, no pin regions (none)      placement  -         -         -          -         -    -       -          release_1_8.rst
+vrf, pins from table (758b806)  final      +50.1     0         +9.5       0         0    63,411  9,329      release_1_8.rst
+vrf at 5 threads (758b806)      placement  -         -         -          -         -    -       -          release_1_8.rst
+model checks (e9b0012)          models     -         -         -          -         -    -       -          release_1_8.rst
+release 1.8 (1b57998)           sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_8.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
