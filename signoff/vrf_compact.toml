@@ -59,7 +59,7 @@ reason = "the interface ignores AXI4-Lite protection: every access is allowed wh
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously at its pin and released through the two-flop synchronizer of the clk domain"
+reason = "asserted asynchronously at its pin and released through three two-flop synchronizers: the clk logic's, whose output stage takes the reset at the next clk edge, the clk ports', and the AXI port's on aclk"
 
 [[crossing]]
 scheme = "reset"

@@ -58,7 +58,7 @@ reason = "the interface ignores AXI4-Lite protection: every access is allowed wh
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously at its pin and released through the two-flop synchronizer of the clk domain"
+reason = "asserted asynchronously at its pin and released through three two-flop synchronizers: the clk logic's, whose output stage takes the reset at the next clk edge, the clk ports', and the AXI port's on aclk"
 
 [[crossing]]
 scheme = "reset"
@@ -103,7 +103,7 @@ reason = "u_regs.pivot_min[4:0] are the five flops of PIVOT_MIN, added on the re
 
 # ECO TARGETS
 # From the dry run of the ECO's selection on the rebuilt release 1.1 database (make eco-dry): 92 cells of
-# the change and 87 touched and 97 new nets, with an allowance of 57 repair buffers and 10 antenna diodes,
+# the change and 83 touched and 97 new nets, with an allowance of 57 repair buffers and 10 antenna diodes,
 # two nets for each, and a fifth of the nets again for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
@@ -115,4 +115,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 355
+max = 350
