@@ -44,15 +44,21 @@ trk_ready is low, and the block reads it only in the cycle of a transfer.
 Track input
 -----------
 
-trk_ready is low while the clk domain is in reset, between events while
-CTRL.enable is low, while the event to be opened waits for its parity to be
-free, and while the next track has no lane slot. Candidate words are taken
-one a cycle. With trk_valid held high, tracks are taken at LANES per four
-cycles. The four-cycle frame starts anew at the end of every clk-domain
-reset, so these cycles take the same places in the frame, counted from the
-end of rst_n, after every reset, whatever its length. Words are discarded,
-dropped or used as the framing rules of the specification say (``first``
-after reset, a candidate after a track, tracks beyond 256).
+trk_ready is low while the clk domain is in reset, and between events while
+CTRL.enable is low. The input holds up to two words before it decodes
+them. A word waits there while the event that it opens waits for its parity
+to be free, or while its track has no lane slot, so trk_ready falls only
+once two words wait. Candidate words are taken one a cycle. With
+trk_valid held high, tracks are then taken at LANES per four cycles (at two
+lanes the first four tracks of a run are taken in four consecutive cycles).
+The four-cycle frame starts anew at the end of every clk-domain reset, so
+these cycles take the same places in the frame, counted from the end of
+rst_n, after every reset, whatever its length.
+
+Words are discarded, dropped or used as the framing rules of the
+specification say (``first`` after reset, a candidate after a track, tracks
+beyond 256). DISCARDED, DROPPED and STATUS bits 2:1 count a word when it is
+decoded, which can be long after its acceptance.
 
 Result output
 -------------
@@ -91,9 +97,9 @@ Offset   Name        Access  Reset     Fields
 Unused bits read as 0 and writes to them are ignored. STATUS.overflow and
 STATUS.discard are sticky. STATUS.idle is 1 when CTRL.enable is 0, no
 event is open or in flight and the last result word of every accepted event,
-its last vertex record included, has been accepted at res_data. STATUS.event
-open is 1 from the acceptance of an event's first word to that of its last
-word.
+its last vertex record included, has been accepted at res_data. STATUS.idle
+follows these conditions within two clk cycles. STATUS.event open is 1 from
+the acceptance of an event's first word to that of its last word.
 
 PIVOT_MIN was added in release 1.2. A pivot of the vertex solve below 2^n
 makes the solve fail. In release 1.5 (the metal ECO ``vrf_metal_eco``) a
@@ -127,9 +133,10 @@ Release  Write of 0x20 to 0x0024  Read back
 =======  =======================  ==========================
 
 A table entry is 64 bits. Its low word is at offset +0 and its high word at
-+4. A write of the low word is held in a staging register. A write of the
-high word writes the entry with the high word and the staging register, so
-software writes the low word first. A read of either word returns that half
++4. A write of the low word is held in a staging register. One staging
+register serves all three tables. It has no reset. A write of the high word
+writes the entry with the high word and the staging register, so software
+writes the low word first. A read of either word returns that half
 of the entry as it is in the table.
 
 Access errors
@@ -172,14 +179,22 @@ in one frame or in consecutive frames                  does not depend on lane o
 Two candidates for one slot in one event               The later one sets the seed.
 Solver write and vertex-record read in one cycle       The write is done first, and the record read
                                                        waits a cycle. The record order is unchanged.
-AXI transfer accepted, then rst_n alone                Completes with SLVERR and has no effect. No new
-                                                       transfer is accepted until rst_n has ended.
+AXI transfer accepted, then rst_n alone                If the clk domain has already carried it out,
+                                                       it keeps its response, given after the reset (a
+                                                       read returns the value it read, a register
+                                                       written then holds its reset value, and a table
+                                                       entry keeps the write). Otherwise it completes
+                                                       with SLVERR and has no effect. No new transfer
+                                                       is accepted until rst_n has ended.
 AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
                                                        effect, otherwise not. Its response is dropped.
                                                        Nothing is repeated after the reset. Whether it
                                                        takes effect depends only on when aresetn falls
                                                        against the transfer's handshakes, and is the
                                                        same for every register and table.
+AXI transfer accepted, then both resets                As for each reset alone, except that it gets no
+                                                       response, and it takes effect only if the clk
+                                                       domain had carried it out before rst_n fell.
 Words on trk_data during rst_n                         Not accepted (trk_ready low). After the reset,
                                                        words are discarded up to the next ``first``.
 =====================================================  ================================================
@@ -200,6 +215,8 @@ accepts a transfer in the first cycle after its reset has ended. The AXI
 slave learns of the end of rst_n through the two synchronizer flops on clk
 and a flop of its own on aclk, so after rst_n alone a transfer offered from
 the release is accepted on the third rising edge of aclk after rst_n rises.
+After aresetn alone, a transfer offered from the release is accepted on the
+fourth rising edge of aclk after aresetn rises.
 
 Speed grade
 -----------

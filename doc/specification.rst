@@ -564,13 +564,20 @@ rst_n alone             Every clk-domain flop returns to its reset value: the in
                         returns to 0. The memories keep their contents, which
                         are never read as valid afterwards. trk_ready and
                         res_valid are low. An AXI transfer already accepted
-                        completes with SLVERR and has no effect, and the slave
-                        accepts no new transfer until the reset has ended.
+                        keeps its response if the clk domain has already
+                        carried it out, and the response is given after the
+                        reset (a read returns the value it read, a register
+                        written then holds its reset value, and a table entry
+                        keeps the write). Otherwise it completes with SLVERR
+                        and has no effect. The slave accepts no new transfer
+                        until the reset has ended.
 aresetn alone           The AXI slave returns to idle with all valid and ready
                         outputs low. A transfer whose request has already reached
                         the clk domain takes effect there, and its response is
                         dropped. No transfer is lost or replayed after the reset.
-both                    Both effects.
+both                    Both effects, except that a transfer in flight gets no
+                        response, and it takes effect only if the clk domain had
+                        carried it out before rst_n fell.
 ======================  ===============================================================
 
 While either domain is in reset, both flops of each toggle handshake are
