@@ -304,10 +304,10 @@ Three-lane derivative vrf_lanes3
 
 The derivative is release 1.5's function (the PIVOT_MIN register with its
 clamp on the whole word) at three lanes and 1.0 GHz. It carries 0.75 tracks
-a cycle in each pass and takes 517 cycles for an event of 256 tracks and 32
-candidates, so one block serves 24 crossings of 25 ns (600 cycles), where a
-two-lane block serves 28. The chip's trigger therefore time-multiplexes four
-blocks fewer. It takes the place of the 1.0 GHz block in the chip's
+a cycle in each pass and takes 517 to 520 cycles for an event of 256 tracks
+and 32 candidates, by the frame slot of the first word, so one block serves
+24 crossings of 25 ns (600 cycles), where a two-lane block serves 28. The
+chip's trigger therefore time-multiplexes four blocks fewer. It takes the place of the 1.0 GHz block in the chip's
 floorplan in a larger outline, and the chip must move its wires to the new
 pin positions.
 

@@ -3,7 +3,10 @@ Release notes
 
 The notes give each release of the block, newest first, with its commit, the
 verdicts of its release run and the figures of its record run. The run
-records under ``runs/`` hold the reports behind them.
+records under ``runs/`` hold the reports behind them. A measured event
+period, and pass one at four lanes, holds for the frame slot of the bench's
+first word. The Luckau-VRF specification (section Throughput figures) gives
+the range over the four slots.
 
 Release 1.8
 -----------
@@ -55,10 +58,11 @@ Release 1.7
 
 Release 1.7 is commit 951cedb. It adds the level ``vrf_lanes3``, the
 twice-patched function of release 1.5 at three lanes and 1.0 GHz. At three
-lanes an event of 256 tracks and 32 candidates takes 517 cycles, so one
-block serves 24 crossings where the two-lane block serves 28. ``rtl/``,
-``constraints/``, ``tb/`` and ``eco/`` are unchanged and locked, and the
-six released levels rebuild beside it with their figures.
+lanes an event of 256 tracks and 32 candidates takes 517 to 520 cycles, by
+the frame slot of the first word, so one block serves 24 crossings where the
+two-lane block serves 28. ``rtl/``, ``constraints/``, ``tb/`` and ``eco/``
+are unchanged and locked, and the six released levels rebuild beside it with
+their figures.
 
 - Outline. 455 rows, a core of 250.02 x 122.85 um and a die of 254.34 x
   127.17 um (32,344.4 um2), fixed at the derivative's freeze and held by
@@ -76,13 +80,15 @@ six released levels rebuild beside it with their figures.
 - Closure. Setup +53.0 ps at SS, hold +2.6 ps (shift, FF) and +13.4 ps
   (func, FF), no SLVT cell. Power in the workload window 66.09 mW against
   78.0 (34.2 nJ an event against release 1.2's 39.1 nJ), drop 1.75%,
-  0.75 tracks a cycle in each pass and 517 cycles an event. The one-vertex
-  run passes on the final netlist at 0.75, and the loop has +107.2 ps of
-  setup at SS and +46.1 ps of hold at FF.
+  0.75 tracks a cycle in each pass and 517 cycles an event, all at the
+  bench's frame slot. The one-vertex run passes on the final netlist at
+  0.75, and the loop has +107.2 ps of setup at SS and +46.1 ps of hold at
+  FF.
 - Memory clocks. Every memory clock pin still pulses exactly in its access
   cycles. The level's clock-pin bar is 0.599 of release 1.0's 37.73 mW,
-  the same energy per event as release 1.1's 0.45 at 688 cycles. It reads
-  17.93 mW (0.475), which release 1.1's bar would fail.
+  the same energy per event as release 1.1's 0.45 at 688 cycles, with both
+  event lengths (517 and 688 cycles) taken at the bench's frame slot. It
+  reads 17.93 mW (0.475), which release 1.1's bar would fail.
 - CI. ``make ci`` runs 35 steps in 16 groups. vrf_lanes3 is synthesized,
   placed and judged by its floorplan check, equivalence and sign-off's
   early check. The release 1.2 ECO, the compact derivative and the metal
@@ -130,9 +136,11 @@ their release 1.5 figures.
   catches 30 of 30 and 19 of 20, and its one survivor only adds clock
   pulses in idle cycles (verification plan, section Release 1.6).
 - Lane counts. The bench passes at three lanes (0.75 tracks a cycle in both
-  passes, 517 cycles an event). At four lanes pass one reaches 0.687 against
-  1.0, because of the specification's four-lane hold (review case C5). The
-  two runs stay as listed misses, and the RTL is not changed.
+  passes, 517 cycles an event at its frame slot, 517 to 520 over the four).
+  At four lanes pass one reaches 0.687 against 1.0 at that slot (0.685 to
+  0.691 over the four), because of the specification's four-lane hold
+  (review case C5). The two runs stay as listed misses, and the RTL is not
+  changed.
 - Three-lane trial. Synthesized with vrf's settings, the three-lane copy has
   68,843 cells and starts placement at 61.5% in the release 1.1 outline,
   against its 54%. Placed setup at SS is +3.7 ps and the loop's +53.9 ps.
@@ -373,8 +381,8 @@ Release 1.3 is commit 035fbb6. It adds the speed grade ``vrf_1100``: the
 release 1.2 function (release 1.1's RTL with the PIVOT_MIN patch) synthesized
 and laid out anew at 1.1 GHz, in release 1.1's outline with release 1.1's
 pins, pin order and port budgets, so that it replaces the 1.0 GHz block in
-the chip's floorplan. At two lanes an event of 688 cycles then takes 625
-ns, inside 26 crossings. ``rtl/``, ``constraints/``, ``tb/`` and ``eco/`` are unchanged, and
+the chip's floorplan. At two lanes an event of up to 688 cycles then takes
+up to 625 ns, inside 26 crossings. ``rtl/``, ``constraints/``, ``tb/`` and ``eco/`` are unchanged, and
 releases 1.1 and 1.2 rebuild beside the grade with their figures of release
 1.2. The grade's constraints (``vrf_1100/constraints``), flow settings
 (``vrf_1100/config.mk``) and make stages (``Makefile.grade``, into

@@ -162,14 +162,15 @@ of the 28-crossing period that two lanes imply at 1.0 GHz. The records of
 one event overlap the solve of the next, so they add nothing to the period.
 
 From idle, the first words of the first three events are accepted one pass
-one (543 and 544 cycles) apart, because the skid stage takes the third
-event's first word while that event waits for its event buffer. The third
-event opens when pass two of the first has read its last track. That wait
-covers the drain of pass one (16 cycles), the first solve (155 cycles, 27 of
-them latency) and the 514 cycles of track reads, so the fourth first word
-follows the third by 688 cycles. Later gaps are the steady 680 cycles. The
-transient leaves 12 cycles to the bar of 700, so a solver latency 13 cycles
-longer would break it.
+one apart (542 to 544 cycles, then 544), because the skid stage takes the
+third event's first word while that event waits for its event buffer. The
+third event opens when pass two of the first has read its last track. That
+wait covers the drain of pass one (16 cycles), the first solve (155 cycles,
+27 of them latency) and the 514 cycles of track reads, so the fourth first
+word follows the third by 687 or 688 cycles. Where a gap is given as a
+range, it depends on the frame slot of the first word. Later gaps are the
+steady 680 cycles. The transient leaves 12 cycles to the bar of 700 at the
+worst frame slot, so a solver latency 13 cycles longer would break it.
 
 Throughput figures
 ~~~~~~~~~~~~~~~~~~
@@ -189,6 +190,15 @@ between the acceptance of the first words of two consecutive events of the
 sustained workload. At 1.0 GHz its bar is one event every 28 crossings of 25
 cycles (700 cycles) at LANES = 2, and every 24 crossings (600 cycles) at
 three or four lanes.
+
+The transient figures depend on the frame slot in which the first word of
+the workload is accepted, and each run of the bench gives those of its own
+slot.
+Over the four slots the event period is 687 or 688 cycles at LANES = 2 and
+517 to 520 cycles at LANES = 3, and pass one at LANES = 4 gives 0.685 to
+0.691 tracks a cycle (255 tracks in 369 to 372 cycles). The steady gaps
+between first words do not depend on the slot: 680 cycles at LANES = 2, 508
+at LANES = 3 and 424 at LANES = 4.
 
 Word formats
 ------------
@@ -748,11 +758,12 @@ all cells, and LVT is unrestricted.
 Speed grade vrf_1100
 --------------------
 
-At two lanes an event of 256 tracks and 32 candidates takes 688 cycles. At
-1.0 GHz that is 688 ns, so the trigger time-multiplexes the block over 28
-crossings (700 ns). The level ``vrf_1100`` closes the release 1.2 function
-at 1.1 GHz, where the 688 cycles take 688 x 0.909 = 625 ns and fit in 26
-crossings (650 ns), so the trigger needs two chips fewer in each time slice.
+At two lanes an event of 256 tracks and 32 candidates takes up to 688
+cycles (687 or 688 by the frame slot of the first word). At 1.0 GHz that is
+688 ns, so the trigger time-multiplexes the block over 28 crossings (700
+ns). The level ``vrf_1100`` closes the release 1.2 function at 1.1 GHz,
+where the 688 cycles take 688 x 0.909 = 625 ns and fit in 26 crossings (650
+ns), so the trigger needs two chips fewer in each time slice.
 
 The grade is built from release 1.1's RTL with the PIVOT_MIN patch, the same
 source as release 1.2, and no RTL is written for it. Its function, ports,
@@ -1279,10 +1290,11 @@ at three lanes and 1.0 GHz, in an outline of its own sized for a start of
 ports, registers, clocks, modes, port budgets, uncertainty and OCV are those
 of ``vrf``, the locked constraints are used unchanged, since none of them
 names a lane instance or a coordinate, and the macro's cell name stays
-``vrf``. At two lanes an event of 256 tracks and 32 candidates takes 688
-cycles, 28 crossings at 1.0 GHz. At three lanes the bench measures 0.750
-tracks a cycle in each pass and 517 cycles an event on the RTL, inside the
-600 cycles of 24 crossings, so one block serves 24 crossings.
+``vrf``. At two lanes an event of 256 tracks and 32 candidates takes up to
+688 cycles, 28 crossings at 1.0 GHz. At three lanes the bench measures 0.750
+tracks a cycle in each pass and 517 cycles an event on the RTL at its frame
+slot (517 to 520 over the four slots), inside the 600 cycles of 24
+crossings, so one block serves 24 crossings.
 
 Outline
 ~~~~~~~
@@ -1482,18 +1494,18 @@ SS with 5% OCV and hold at SS and FF in both modes. SLVT cells are allowed
 where a path needs them, up to 25% of all cells. Each pass carries at least
 LANES / 4 = 0.75 tracks a cycle, and the event period is at most 600
 cycles. The work per event is the same at three lanes, so power in the
-workload window is held to release 1.2's 39.1 nJ an event plus 3% over 517
-cycles: at most 78.0 mW.
+workload window is held to release 1.2's 39.1 nJ an event plus 3% over the
+shortest event, 517 cycles (517 to 520 by frame slot): at most 78.0 mW.
 
 The memory clock gates are those of release 1.1, and every memory clock
 pin must pulse exactly in the cycles with an access. Release 1.1 also holds
 the clock-pin power in the window to 0.45 of release 1.0's ungated 37.73 mW,
 for an access duty of 0.34 to 0.42 at two lanes. At three lanes each event
-makes the same accesses in 517 cycles in place of 688, so the duty rises to
-0.45 to 0.57 with the gates exact, and the same clock-pin energy per event
-is 0.45 x 688 / 517 = 0.599 of the baseline (22.6 mW). That is the level's
-bar in its memory clock check. Against 0.45 the level reads 17.93 mW (0.475),
-which that bar would fail.
+makes the same accesses in 517 cycles in place of 688, both at the bench's
+frame slot, so the duty rises to 0.45 to 0.57 with the gates exact, and the
+same clock-pin energy per event is 0.45 x 688 / 517 = 0.599 of the baseline
+(22.6 mW). That is the level's bar in its memory clock check. Against 0.45
+the level reads 17.93 mW (0.475), which that bar would fail.
 
 Hand-off contract: pin tables and timing models
 -----------------------------------------------
