@@ -52,7 +52,7 @@ First review
    * - R5
      - high
      - A reset of one domain alone leaves the toggle handshake misaligned, so the aclk side answers a write that never happened, or makes a phantom access.
-     - Both flops of each toggle are realigned while either domain is in reset; a transfer accepted when the clk domain enters reset ends with SLVERR.
+     - Both flops of each toggle are realigned while either domain is in reset; a transfer accepted when the clk domain enters reset ends with SLVERR unless the clk domain has already carried it out.
      - Testbench: each reset alone after odd and even transfer counts, in each cycle of a transfer, and an access in the first cycle after it ends.
    * - R6
      - high

@@ -213,7 +213,8 @@ aresetn    8 aclk cycles       AXI (all ready and valid outputs low)
 Each reset may be asserted at any time, alone or with the other. Each port
 accepts a transfer in the first cycle after its reset has ended. The AXI
 slave learns of the end of rst_n through the two synchronizer flops on clk
-and a flop of its own on aclk, so after rst_n alone a transfer offered from
+and a flop of its own on aclk (its own synchronizer of rst_n on aclk is
+released at the same edge), so after rst_n alone a transfer offered from
 the release is accepted on the third rising edge of aclk after rst_n rises.
 After aresetn alone, a transfer offered from the release is accepted on the
 fourth rising edge of aclk after aresetn rises.

@@ -561,8 +561,15 @@ Resets
 
 ``rst_n`` resets the clk domain and ``aresetn`` the aclk domain. Each is
 asserted asynchronously at its pin and released through two flops in its own
-domain. Every other flop resets synchronously. Each domain sees the other's
-synchronized reset through a flop of its own.
+domain. Every other flop resets synchronously. The clk logic takes ``rst_n``
+from a synchronizer whose second flop has no asynchronous clear, so its reset
+starts at the first clk edge after the fall and no memory pin or clock gate
+enable changes between edges. The ready and valid outputs of the ports are
+low from the fall of their resets: trk_ready and res_valid through a second
+synchronizer of ``rst_n`` on clk, the AXI4-Lite outputs through the
+synchronizer of ``aresetn`` and a third synchronizer of ``rst_n`` on aclk.
+All of them are released at the same clock edges as the logic. Each domain
+sees the other's synchronized reset through a flop of its own.
 
 ======================  ===============================================================
 Reset                   Effect
@@ -596,7 +603,8 @@ domain alone neither loses nor replays a transfer.
 
 The minimum length of rst_n is 16 clk cycles and of aresetn 8 aclk cycles,
 each counted with the other clock running. This covers the two synchronizer
-flops, the extra cycle of each clock gate (every gate's enable includes its
+flops, the clk logic's reset starting one edge after the fall, the extra cycle
+of each clock gate (every gate's enable includes its
 domain's reset), the pipelines that reset synchronously, and the two cycles
 in which the other domain learns of the reset and realigns its handshake
 flops. A transfer on either port is accepted in the first cycle after the
