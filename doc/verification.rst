@@ -60,10 +60,10 @@ Check                                       Rule applied
 Result words                                Every accepted word equals the model's next word. A word with none
                                             expected fails.
 Result hold                                 res_valid and res_data do not change until the word is accepted.
-Track input in reset                        trk_ready and res_valid are low from the second rising clk edge at
-                                            which rst_n is low.
-AXI in reset                                awready, wready, bvalid, arready and rvalid are low from the second
-                                            aclk edge of aresetn and the third aclk edge of rst_n.
+Track input in reset                        trk_ready and res_valid are low at every rising clk edge at which
+                                            rst_n is low, the first included.
+AXI in reset                                awready, wready, bvalid, arready and rvalid are low at every rising
+                                            aclk edge at which aresetn or rst_n is low, the first included.
 Enable                                      trk_ready is low between events while CTRL.enable is 0, from the
                                             fourth cycle after the closing word.
 AXI responses                               Each response is OKAY or SLVERR as the section Access errors gives
@@ -859,9 +859,6 @@ Readings of the specification
 
 These rules are not stated to the cycle, and the bench takes them as follows.
 
-- A reset is taken by flops, so a port may still complete one handshake at
-  the first edge at which its own reset is low, and the AXI port at the first
-  two aclk edges of rst_n, which reaches it through a flop of the aclk domain.
 - A write and a read offered in the same cycle pass when the read is answered
   after the write with the written value. A slave may accept the read address
   before the write response.
