@@ -39,6 +39,7 @@
       "+test=hold_records +seed=4",
       "+test=reset_clk +seed=5",
       "+test=reset_axi +seed=6",
+      "+test=last_alone +seed=13",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",

@@ -130,6 +130,11 @@ reset_axi         rst_n, aresetn and both at their minimum length, asserted  One
                   even numbers of earlier transfers, then aresetn in each    replay, registers after the reset, the table and
                   of 11 cycles of a table write and of a BEAM_X write        BEAM_X writes agreeing at each cycle, first
                                                                              access after each reset
+last_alone        An event on a slot of 0 to 8 whose last track comes after  None beyond the results, which change in the      R2, C2
+                  a pause of 17 to 20 cycles, behind 11 tracks at the lane   first and third events if the last track misses
+                  rate or behind its candidate alone, followed back to back  its solve
+                  by an event of the other parity and by one of 12 tracks
+                  from another vertex on the same slot
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
