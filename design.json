@@ -40,6 +40,7 @@
       "+test=reset_clk +seed=5",
       "+test=reset_axi +seed=6",
       "+test=last_alone +seed=13",
+      "+test=reset_entry +seed=14",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",

@@ -135,6 +135,11 @@ last_alone        An event on a slot of 0 to 8 whose last track comes after  Non
                   rate or behind its candidate alone, followed back to back  its solve
                   by an event of the other parity and by one of 12 tracks
                   from another vertex on the same slot
+reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    Ports low from the first edge of each reset, a    R5, R6
+                  both streams would transfer, then rst_n and aresetn        held response dropped by aresetn and given once
+                  falling 250 or 750 ps into either clk cycle of an aclk     after rst_n, first access and registers after
+                  period with the slave idle or holding a write or a read    each reset
+                  response, 24 cases
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
@@ -864,6 +869,8 @@ Readings of the specification
 
 These rules are not stated to the cycle, and the bench takes them as follows.
 
+- A response held on its channel when rst_n alone falls is offered again
+  after the reset, or replaced by SLVERR with read data 0. aresetn drops it.
 - A write and a read offered in the same cycle pass when the read is answered
   after the write with the written value. A slave may accept the read address
   before the write response.
