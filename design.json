@@ -41,6 +41,7 @@
       "+test=reset_axi +seed=6",
       "+test=last_alone +seed=13",
       "+test=reset_entry +seed=14",
+      "+test=reset_table +seed=15",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",

@@ -140,6 +140,9 @@ reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    Por
                   falling 250 or 750 ps into either clk cycle of an aclk     after rst_n, first access and registers after
                   period with the slave idle or holding a write or a read    each reset
                   response, 24 cases
+reset_table       rst_n of its minimum length falling 250 and 750 ps into    The entry wholly old or new as its response       R5
+                  each clk cycle from the handshake of a table entry's high  says, a neighbour and the other tables' entries
+                  word to its response, for each table at each time          unchanged, the memory wrappers' pin check
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
@@ -871,6 +874,8 @@ These rules are not stated to the cycle, and the bench takes them as follows.
 
 - A response held on its channel when rst_n alone falls is offered again
   after the reset, or replaced by SLVERR with read data 0. aresetn drops it.
+- A table write cut by rst_n alone is answered after the reset. Its response
+  is OKAY when the entry was written and SLVERR when it was not.
 - A write and a read offered in the same cycle pass when the read is answered
   after the write with the written value. A slave may accept the read address
   before the write response.
