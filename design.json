@@ -35,13 +35,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=one_vertex +seed=2",
-      "+test=stalls +seed=3",
+      "+test=stalls,last_alone +seed=3",
       "+test=hold_records +seed=4",
-      "+test=reset_clk +seed=5",
-      "+test=reset_axi +seed=6",
-      "+test=last_alone +seed=13",
-      "+test=reset_entry +seed=14",
-      "+test=reset_table +seed=15",
+      "+test=reset_clk,reset_entry +seed=5",
+      "+test=reset_axi,reset_table +seed=6",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",

@@ -99,7 +99,11 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The
-review findings are those of the Luckau-VRF design review.
+review findings are those of the Luckau-VRF design review. Sign-off takes at
+most twelve runs of a design, so the bench list pairs three runs with one
+before them (``+test=stalls,last_alone``, ``+test=reset_clk,reset_entry`` and
+``+test=reset_axi,reset_table``). The second of a pair starts after both
+resets with the sources idle, and each run can also be given alone.
 
 ================  =========================================================  ================================================  ================
 Run               Drives                                                     Checks beyond the result words                    Covers
@@ -137,8 +141,8 @@ last_alone        An event on a slot of 0 to 8 whose last track comes after  Non
                   from another vertex on the same slot
 reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    Ports low from the first edge of each reset, a    R5, R6
                   both streams would transfer, then rst_n and aresetn        held response dropped by aresetn and given once
-                  falling 250 or 750 ps into either clk cycle of an aclk     after rst_n, first access and registers after
-                  period with the slave idle or holding a write or a read    each reset
+                  falling 250 or 750 ps into either clk cycle of an aclk     unchanged after rst_n, first access and
+                  period with the slave idle or holding a write or a read    registers after each reset
                   response, 24 cases
 reset_table       rst_n of its minimum length falling 250 and 750 ps into    The entry wholly old or new as its response       R5
                   each clk cycle from the handshake of a table entry's high  says, a neighbour and the other tables' entries
@@ -872,10 +876,8 @@ Readings of the specification
 
 These rules are not stated to the cycle, and the bench takes them as follows.
 
-- A response held on its channel when rst_n alone falls is offered again
-  after the reset, or replaced by SLVERR with read data 0. aresetn drops it.
-- A table write cut by rst_n alone is answered after the reset. Its response
-  is OKAY when the entry was written and SLVERR when it was not.
+- A table write that rst_n alone meets is answered after the reset. Its
+  response is OKAY when the entry was written and SLVERR when it was not.
 - A write and a read offered in the same cycle pass when the read is answered
   after the write with the written value. A slave may accept the read address
   before the write response.
