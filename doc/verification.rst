@@ -60,10 +60,10 @@ Check                                       Rule applied
 Result words                                Every accepted word equals the model's next word. A word with none
                                             expected fails.
 Result hold                                 res_valid and res_data do not change until the word is accepted.
-Track input in reset                        trk_ready and res_valid are low from the second rising clk edge at
-                                            which rst_n is low.
-AXI in reset                                awready, wready, bvalid, arready and rvalid are low from the second
-                                            aclk edge of aresetn and the third aclk edge of rst_n.
+Track input in reset                        trk_ready and res_valid are low at every rising clk edge at which
+                                            rst_n is low, the first included.
+AXI in reset                                awready, wready, bvalid, arready and rvalid are low at every rising
+                                            aclk edge at which aresetn or rst_n is low, the first included.
 Enable                                      trk_ready is low between events while CTRL.enable is 0, from the
                                             fourth cycle after the closing word.
 AXI responses                               Each response is OKAY or SLVERR as the section Access errors gives
@@ -99,7 +99,11 @@ Runs
 ----
 
 Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The
-review findings are those of the Luckau-VRF design review.
+review findings are those of the Luckau-VRF design review. Sign-off takes at
+most twelve runs of a design, so the bench list pairs three runs with one
+before them (``+test=stalls,last_alone``, ``+test=reset_clk,reset_entry`` and
+``+test=reset_axi,reset_table``). The second of a pair starts after both
+resets with the sources idle, and each run can also be given alone.
 
 ================  =========================================================  ================================================  ================
 Run               Drives                                                     Checks beyond the result words                    Covers
@@ -130,6 +134,19 @@ reset_axi         rst_n, aresetn and both at their minimum length, asserted  One
                   even numbers of earlier transfers, then aresetn in each    replay, registers after the reset, the table and
                   of 11 cycles of a table write and of a BEAM_X write        BEAM_X writes agreeing at each cycle, first
                                                                              access after each reset
+last_alone        An event on a slot of 0 to 8 whose last track comes after  None beyond the results, which change in the      R2, C2
+                  a pause of 17 to 20 cycles, behind 11 tracks at the lane   first and third events if the last track misses
+                  rate or behind its candidate alone, followed back to back  its solve
+                  by an event of the other parity and by one of 12 tracks
+                  from another vertex on the same slot
+reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    Ports low from the first edge of each reset, a    R5, R6
+                  both streams would transfer, then rst_n and aresetn        held response dropped by aresetn and given once
+                  falling 250 or 750 ps into either clk cycle of an aclk     unchanged after rst_n, first access and
+                  period with the slave idle or holding a write or a read    registers after each reset
+                  response, 24 cases
+reset_table       rst_n of its minimum length falling 250 and 750 ps into    The entry wholly old or new as its response       R5
+                  each clk cycle from the handshake of a table entry's high  says, a neighbour and the other tables' entries
+                  word to its response, for each table at each time          unchanged, the memory wrappers' pin check
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
@@ -859,9 +876,8 @@ Readings of the specification
 
 These rules are not stated to the cycle, and the bench takes them as follows.
 
-- A reset is taken by flops, so a port may still complete one handshake at
-  the first edge at which its own reset is low, and the AXI port at the first
-  two aclk edges of rst_n, which reaches it through a flop of the aclk domain.
+- A table write that rst_n alone meets is answered after the reset. Its
+  response is OKAY when the entry was written and SLVERR when it was not.
 - A write and a read offered in the same cycle pass when the read is answered
   after the write with the written value. A slave may accept the read address
   before the write response.
