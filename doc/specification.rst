@@ -942,7 +942,11 @@ The rows stop 2.16 um short of each macro's south and north edges
 and west edges as before. Global routing of the first placements was left
 one track over capacity at the south-west corner of the west bank column,
 where the solver's nets turn around the column, and the taller halo gives
-those turns tracks with no cell pins under them.
+those turns tracks with no cell pins under them. Under and over each sum
+bank column no cell is placed from that halo out to 4.32 um (BANK_KEEPOUT_Y,
+about 100 um2 of rows in all), because the netlist of release 1.9 still left
+5 gcell edges over capacity at that corner, on the M5 strap pair under the
+column. The keep-outs are drawn after the spare groups.
 
 Each macro has a hold-buffer strip beside its pins, sized for five BUFx2
 cells (0.0729 um2 each) per input at 60% over the macro's height.

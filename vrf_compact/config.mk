@@ -19,6 +19,13 @@ export MACRO_EAST_X = 181.49
 # tracks with no cell pins under them.
 export MACRO_ROWS_HALO_Y = 2.16
 
+# No cell is placed in the rows from that halo out to 4.32 um under and over each sum bank column. On the
+# netlist with the rebuilt resets, global routing was left 5 edges over (the spare base 13) below the
+# south-west corner of the west bank column, where the solver's nets turn around it across a pair of M5
+# straps, and with these keep-outs none. They are drawn after the spare groups, which they leave at 33.
+export POST_PDN_TCL = flow/bank_keepout.tcl
+export BANK_KEEPOUT_Y = 4.32
+
 # PINS
 # From the outline's pin table, after the macros, and the flow then skips the global placement without
 # pins. Each signal pin keeps its edge, layer and place in the order along the edge of release 1.1's
