@@ -871,6 +871,38 @@ or a flat timing whose numeric budgets give other slacks than the
 reference registers. The model case runs the check with an empty pending
 list.
 
+Release 1.9
+-----------
+
+Release 1.9 mends three faults of the RTL. Each has a run that fails on the
+RTL before the mend (commit 16c2708, which already holds the memory
+wrappers' pin check) and passes on the mended RTL at two, three and four
+lanes. The counts are those of a copy of the bench that goes on after a
+failure:
+
+============  ==================================================================
+Run           Failure before the mend
+============  ==================================================================
+last_alone    Result words of later events (76 at two lanes, 56 at three, 84 at
+              four, the first at two lanes one LSB off in phi), and at four lanes
+              the RTL's own assertion that the solver's sum read never meets a
+              contribution (18 times)
+reset_entry   trk_ready and res_valid high at the first clk edge of rst_n in all
+              16 resets of busy streams, and an AXI ready or valid output high at
+              the first aclk edge of the reset in all 24 AXI cases
+reset_table   The memory wrappers' pin check, a table macro's pins changing 0.25
+              or 0.75 ns after the clock edge when rst_n falls 3.25 or 3.75 clk
+              cycles after the high word's handshake (12 times)
+============  ==================================================================
+
+With the monitors holding the ports low from the first edge of a reset,
+reset_clk and reset_axi fail before the mend too, and the pin check fires 16
+times in reset_axi. Before the mend, a table write met by rst_n up to 3.75
+cycles after its handshake got SLVERR and left the entry, and one met from
+4.25 cycles on got OKAY and wrote it. After the mend the boundary lies
+between 2.75 and 3.25 cycles, one clk edge earlier, because the clk logic
+takes the reset at the first edge after the fall.
+
 Readings of the specification
 -----------------------------
 
