@@ -126,10 +126,12 @@ Resets
 ------
 
 rst_n and aresetn are asserted asynchronously and released inside the block
-through two flops of their own domain. Their minimum lengths are 16 clk
-cycles and 8 aclk cycles, with both clocks running (Luckau-VRF interface
-description, section Resets). Either may be asserted alone, and each port
-accepts a transfer in the first cycle after its reset has ended.
+through two flops of their own domain. Every ready and valid output is low
+from the fall of its reset, so the chip's reset may fall at any point of a
+cycle. Their minimum lengths are 16 clk cycles and 8 aclk cycles, with both
+clocks running (Luckau-VRF interface description, section Resets). Either
+may be asserted alone, and each port accepts a transfer in the first cycle
+after its reset has ended.
 
 Shift mode
 ----------
@@ -367,23 +369,23 @@ compared port by port with the flat timing of the level's final netlist and
 SPEF (Luckau-VRF specification, section Hand-off contract: pin tables and
 timing models). Most ports agree within the tolerance of 5 ps. The ports
 beyond it are listed in ``signoff/pending`` with their figures, and the
-run record of release 1.8 gives every level and corner. A chip that times
+run record of release 1.9 gives every level and corner. A chip that times
 the block by its models must allow for the following:
 
 - The models' delay arcs (clock to output and the clock tree path) are
   nominal, while their setup and hold checks already carry the block's
   OCV. The chip's own derates apply to the delay arcs. With the block's 5%
-  the outputs agree with the flat timing within 3 ps, and left nominal they
-  read up to 29 ps of setup and 32 ps of hold better at SS.
+  the outputs agree with the flat timing within 4 ps, and left nominal they
+  read up to 37 ps of setup and 32 ps of hold better at SS.
 - scan_in, rst_n and aresetn are bounded inside the block (1,000 ps and 300
   ps from the pin, clock latency ignored), and the block's sign-off meets
   those bounds. The models hold them as setup and recovery arcs that carry
-  the clock insertion, and read 132 to 316 ps better than the flat timing.
+  the clock insertion, and read 135 to 317 ps better than the flat timing.
   Their figures in a top timed with the models must not be taken as
   margin.
 - The track inputs' nets inside the block are long (20 to 32 fF at the
   pin), and the models reduce them to a pin capacitance. On hold the
-  models read up to 12.5 ps better than the flat timing (vrf_compact at
+  models read up to 11.5 ps better than the flat timing (vrf_compact at
   SS), so a top timed with the models keeps 13 ps of hold margin at the
   track pins, or times the block flat from its netlist and SPEF.
 - Elsewhere a model beyond the tolerance reads worse than the flat timing,

@@ -76,4 +76,11 @@ vrf, pins from table (758b806)  final      +50.1     0         +9.5       0     
 vrf at 5 threads (758b806)      placement  -         -         -          -         -    -       -          release_1_8.rst
 model checks (e9b0012)          models     -         -         -          -         -    -       -          release_1_8.rst
 release 1.8 (1b57998)           sign-off   +59.6     0         +7.9       0         0    63,411  9,329      release_1_8.rst
+compact, mended RTL (e26fc0e)   global rt  +34.2     0         -          5         -    -       -          release_1_9.rst
+spare, mended RTL (e26fc0e)     global rt  +29.6     0         -          13        -    -       -          release_1_9.rst
+compact, keep-outs (5d9c133)    global rt  -12.8     -12.8     -          0         -    -       -          release_1_9.rst
+compact, keep-outs (5d9c133)    final      +37.7     0         +13.5      0         0    60,722  9,218      release_1_9.rst
+spare, keep-outs (5d9c133)      final      +38.6     0         +13.5      0         0    62,150  9,299      release_1_9.rst
+vrf, mended RTL (5d9c133)       final      +43.9     0         +13.2      0         0    62,999  9,305      release_1_9.rst
+record run 1.9 (9344a82)        sign-off   +53.3     0         +13.4      0         0    62,999  9,305      release_1_9.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================

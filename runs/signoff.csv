@@ -9,19 +9,19 @@ vrf,bench_pass1_tracks_per_cycle,0.501
 vrf,bench_pass2_tracks_per_cycle,0.501
 vrf,bench_workload_end_ns,21597
 vrf,bench_workload_start_ns,15519
-vrf,cell_area_um2,9329.29
+vrf,cell_area_um2,9304.82
 vrf,core_area_um2,26956.1
 vrf,die_area_um2,28484.1
-vrf,excepted_endpoints,64
+vrf,excepted_endpoints,76
 vrf,exceptions,8
-vrf,hold_slack_ns,0.007854
+vrf,hold_slack_ns,0.013383
 vrf,max_delays_ns,1.3
 vrf,period_ns,1
-vrf,power_mw,56.8731
-vrf,setup_slack_ns,0.05962
-vrf,synth_cells,55223
-vrf,timed_endpoints,41650
-vrf,wire_length_um,417365
+vrf,power_mw,56.8562
+vrf,setup_slack_ns,0.053298
+vrf,synth_cells,55305
+vrf,timed_endpoints,41662
+vrf,wire_length_um,419807
 vrf_1100,bench_cycles,21697
 vrf_1100,bench_event_period_cycles,688
 vrf_1100,bench_one_vertex_events,5
@@ -32,19 +32,19 @@ vrf_1100,bench_pass1_tracks_per_cycle,0.501
 vrf_1100,bench_pass2_tracks_per_cycle,0.501
 vrf_1100,bench_workload_end_ns,19653.3
 vrf_1100,bench_workload_start_ns,14122.3
-vrf_1100,cell_area_um2,9213.09
+vrf_1100,cell_area_um2,9235.88
 vrf_1100,core_area_um2,26956.1
 vrf_1100,die_area_um2,28484.1
-vrf_1100,excepted_endpoints,64
+vrf_1100,excepted_endpoints,76
 vrf_1100,exceptions,8
-vrf_1100,hold_slack_ns,0.009761
+vrf_1100,hold_slack_ns,0.013321
 vrf_1100,max_delays_ns,1.209
 vrf_1100,period_ns,0.909
-vrf_1100,power_mw,63.3597
-vrf_1100,setup_slack_ns,0.048389
-vrf_1100,synth_cells,55055
-vrf_1100,timed_endpoints,41670
-vrf_1100,wire_length_um,429494
+vrf_1100,power_mw,63.4773
+vrf_1100,setup_slack_ns,0.047877
+vrf_1100,synth_cells,54765
+vrf_1100,timed_endpoints,41682
+vrf_1100,wire_length_um,436663
 vrf_compact,bench_cycles,21697
 vrf_compact,bench_event_period_cycles,688
 vrf_compact,bench_one_vertex_events,5
@@ -55,19 +55,19 @@ vrf_compact,bench_pass1_tracks_per_cycle,0.501
 vrf_compact,bench_pass2_tracks_per_cycle,0.501
 vrf_compact,bench_workload_end_ns,21597
 vrf_compact,bench_workload_start_ns,15519
-vrf_compact,cell_area_um2,9175.54
+vrf_compact,cell_area_um2,9217.62
 vrf_compact,core_area_um2,21384.9
 vrf_compact,die_area_um2,22748.4
-vrf_compact,excepted_endpoints,64
+vrf_compact,excepted_endpoints,76
 vrf_compact,exceptions,8
-vrf_compact,hold_slack_ns,0.014061
+vrf_compact,hold_slack_ns,0.013885
 vrf_compact,max_delays_ns,1.3
 vrf_compact,period_ns,1
-vrf_compact,power_mw,57.0599
-vrf_compact,setup_slack_ns,0.05132
-vrf_compact,synth_cells,52810
-vrf_compact,timed_endpoints,41670
-vrf_compact,wire_length_um,408097
+vrf_compact,power_mw,57.1023
+vrf_compact,setup_slack_ns,0.046844
+vrf_compact,synth_cells,52981
+vrf_compact,timed_endpoints,41682
+vrf_compact,wire_length_um,405834
 vrf_lanes3,bench_cycles,20153
 vrf_lanes3,bench_event_period_cycles,517
 vrf_lanes3,bench_one_vertex_events,5
@@ -78,19 +78,19 @@ vrf_lanes3,bench_pass1_tracks_per_cycle,0.75
 vrf_lanes3,bench_pass2_tracks_per_cycle,0.75
 vrf_lanes3,bench_workload_end_ns,20052
 vrf_lanes3,bench_workload_start_ns,15519
-vrf_lanes3,cell_area_um2,11372.5
+vrf_lanes3,cell_area_um2,11426.7
 vrf_lanes3,core_area_um2,30715
 vrf_lanes3,die_area_um2,32344.4
-vrf_lanes3,excepted_endpoints,64
+vrf_lanes3,excepted_endpoints,76
 vrf_lanes3,exceptions,8
-vrf_lanes3,hold_slack_ns,0.002631
+vrf_lanes3,hold_slack_ns,0.004836
 vrf_lanes3,max_delays_ns,1.3
 vrf_lanes3,period_ns,1
-vrf_lanes3,power_mw,66.0922
-vrf_lanes3,setup_slack_ns,0.053049
-vrf_lanes3,synth_cells,68833
-vrf_lanes3,timed_endpoints,49284
-vrf_lanes3,wire_length_um,505511
+vrf_lanes3,power_mw,67.035
+vrf_lanes3,setup_slack_ns,0.047508
+vrf_lanes3,synth_cells,69167
+vrf_lanes3,timed_endpoints,49296
+vrf_lanes3,wire_length_um,517661
 vrf_metal_eco,bench_cycles,21697
 vrf_metal_eco,bench_event_period_cycles,688
 vrf_metal_eco,bench_one_vertex_events,5
@@ -101,19 +101,19 @@ vrf_metal_eco,bench_pass1_tracks_per_cycle,0.501
 vrf_metal_eco,bench_pass2_tracks_per_cycle,0.501
 vrf_metal_eco,bench_workload_end_ns,21597
 vrf_metal_eco,bench_workload_start_ns,15519
-vrf_metal_eco,cell_area_um2,9330.22
+vrf_metal_eco,cell_area_um2,9299.33
 vrf_metal_eco,core_area_um2,21384.9
 vrf_metal_eco,die_area_um2,22748.4
-vrf_metal_eco,excepted_endpoints,64
+vrf_metal_eco,excepted_endpoints,76
 vrf_metal_eco,exceptions,8
-vrf_metal_eco,hold_slack_ns,0.006813
+vrf_metal_eco,hold_slack_ns,0.013795
 vrf_metal_eco,max_delays_ns,1.3
 vrf_metal_eco,period_ns,1
-vrf_metal_eco,power_mw,57.4672
-vrf_metal_eco,setup_slack_ns,0.057794
-vrf_metal_eco,synth_cells,53956
-vrf_metal_eco,timed_endpoints,41736
-vrf_metal_eco,wire_length_um,426270
+vrf_metal_eco,power_mw,57.2607
+vrf_metal_eco,setup_slack_ns,0.046339
+vrf_metal_eco,synth_cells,53840
+vrf_metal_eco,timed_endpoints,41748
+vrf_metal_eco,wire_length_um,423078
 vrf_pivot_eco,bench_cycles,21697
 vrf_pivot_eco,bench_event_period_cycles,688
 vrf_pivot_eco,bench_one_vertex_events,5
@@ -124,19 +124,19 @@ vrf_pivot_eco,bench_pass1_tracks_per_cycle,0.501
 vrf_pivot_eco,bench_pass2_tracks_per_cycle,0.501
 vrf_pivot_eco,bench_workload_end_ns,21597
 vrf_pivot_eco,bench_workload_start_ns,15519
-vrf_pivot_eco,cell_area_um2,9341.67
+vrf_pivot_eco,cell_area_um2,9317.95
 vrf_pivot_eco,core_area_um2,26956.1
 vrf_pivot_eco,die_area_um2,28484.1
-vrf_pivot_eco,excepted_endpoints,64
+vrf_pivot_eco,excepted_endpoints,76
 vrf_pivot_eco,exceptions,8
-vrf_pivot_eco,hold_slack_ns,0.008219
+vrf_pivot_eco,hold_slack_ns,0.013288
 vrf_pivot_eco,max_delays_ns,1.3
 vrf_pivot_eco,period_ns,1
-vrf_pivot_eco,power_mw,56.8789
-vrf_pivot_eco,setup_slack_ns,0.055599
-vrf_pivot_eco,synth_cells,55413
-vrf_pivot_eco,timed_endpoints,41670
-vrf_pivot_eco,wire_length_um,419744
+vrf_pivot_eco,power_mw,56.8657
+vrf_pivot_eco,setup_slack_ns,0.053298
+vrf_pivot_eco,synth_cells,55204
+vrf_pivot_eco,timed_endpoints,41682
+vrf_pivot_eco,wire_length_um,422587
 vrf_spare,bench_cycles,21697
 vrf_spare,bench_event_period_cycles,688
 vrf_spare,bench_one_vertex_events,5
@@ -147,16 +147,16 @@ vrf_spare,bench_pass1_tracks_per_cycle,0.501
 vrf_spare,bench_pass2_tracks_per_cycle,0.501
 vrf_spare,bench_workload_end_ns,21597
 vrf_spare,bench_workload_start_ns,15519
-vrf_spare,cell_area_um2,9330.22
+vrf_spare,cell_area_um2,9299.33
 vrf_spare,core_area_um2,21384.9
 vrf_spare,die_area_um2,22748.4
-vrf_spare,excepted_endpoints,64
+vrf_spare,excepted_endpoints,76
 vrf_spare,exceptions,8
-vrf_spare,hold_slack_ns,0.006813
+vrf_spare,hold_slack_ns,0.013795
 vrf_spare,max_delays_ns,1.3
 vrf_spare,period_ns,1
-vrf_spare,power_mw,57.4659
-vrf_spare,setup_slack_ns,0.057794
-vrf_spare,synth_cells,53950
-vrf_spare,timed_endpoints,41736
-vrf_spare,wire_length_um,424642
+vrf_spare,power_mw,57.2593
+vrf_spare,setup_slack_ns,0.046339
+vrf_spare,synth_cells,53821
+vrf_spare,timed_endpoints,41748
+vrf_spare,wire_length_um,422016
