@@ -773,6 +773,11 @@ Coverage, lines, branches   99.9%, 98.6%    99.9%, 98.6%    not judged
 Mutants, all, control       26/30, 19/20    26/30, 19/20    not run
 ==========================  ==============  ==============  ===================
 
+The throughput figures and event periods hold for the frame slot of the
+bench's first word. Over the four slots the period is 687 or 688 cycles at
+two lanes and 517 to 520 at three, and pass one at four lanes gives 0.685 to
+0.691 tracks a cycle (Luckau-VRF specification, section Throughput figures).
+
 The bars are in parentheses. At four lanes the workload and one_vertex runs
 fail on pass one. The input unit holds an event's tracks until the solver
 has read every sum of the event before, which is the four-lane hold of the
@@ -809,7 +814,8 @@ Sign-off's function checks on the level, in the record run of release 1.7:
 Check                       Result
 ==========================  ======================================================
 bench                       12 of 12 runs, 0.750 tracks a cycle in each pass (bar
-                            0.75), 517 cycles an event (bar 600)
+                            0.75), 517 cycles an event at the bench's frame
+                            slot (bar 600)
 coverage                    99.9% of lines (888 of 889), 98.6% of branches (426 of
                             432), the six points of two lanes uncovered
 mutants                     27 of 30 (one proved equivalent, one set aside by
