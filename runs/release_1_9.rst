@@ -209,8 +209,11 @@ Not done
 --------
 
 - No release run (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone)
-  was made of release 1.9. Its record run above was made in the working
-  build, which was built from a clean folder at the same commit.
+  of release 1.9 has finished. Its record run above was made in the working
+  build, which was built from a clean folder at the same commit. A release
+  run in a fresh clone of e0a20ac (the records commit) was started, and its
+  build's seven final DEFs equal the working build's in every section of
+  ``scripts/compare_layouts.py``.
 - The fail counts of the verification plan's Release 1.9 section come from a
   copy of the bench that goes on after a failure, which is not committed.
 - vrf_pivot_eco's goals row fails (above) and was not worked on further.
