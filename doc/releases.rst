@@ -48,8 +48,10 @@ release 1.2's tool row (40 multiplier registers undecided after 1,340 s),
 and the goal row is the ECO's own target of rerouted nets, 377 against 350,
 which the router's moves of 176 neighbours around the west bank column
 exceed. Every project check passed on all seven, the timing model check
-read open with every finding listed, and check_eco_margins passed. No
-release run of release 1.9 was made. At commit 9344a82 ``.ci/run`` passed all
+read open with every finding listed, and check_eco_margins passed. The
+release run in a fresh clone of e0a20ac built the same seven layouts and
+gave ``SIGNOFF PASS`` on vrf, vrf_1100, vrf_compact, vrf_spare and vrf_metal_eco (record 25 of 25) and ``SIGNOFF FAIL``
+on vrf_pivot_eco (equiv, goals), and it did not end for vrf_lanes3. At commit 9344a82 ``.ci/run`` passed all
 40 steps in 1,087 s with a sign-off run beside it
 (``runs/release_1_9.rst``).
 

@@ -208,12 +208,15 @@ that time (1,081 s), since every mutant now runs the three added tests too.
 Not done
 --------
 
-- No release run (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone)
-  of release 1.9 has finished. Its record run above was made in the working
-  build, which was built from a clean folder at the same commit. A release
-  run in a fresh clone of e0a20ac (the records commit) was started, and its
-  build's seven final DEFs equal the working build's in every section of
-  ``scripts/compare_layouts.py``.
+- The release run (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=3
+  SIGNOFF_THREADS=5`` in a fresh clone of e0a20ac, build folder empty) did
+  not end within the session. Its build's seven final DEFs equal the
+  working build's in every section of ``scripts/compare_layouts.py``, every
+  project check passed on all seven levels with the model check open, and
+  sign-off with the release bars gave ``SIGNOFF PASS`` on vrf, vrf_1100, vrf_compact, vrf_spare and vrf_metal_eco
+  (lock passed, record 25 of 25 against the figures above) and ``SIGNOFF
+  FAIL vrf_pivot_eco (not signed off): 28 passed; failed: equiv, goals``.
+  vrf_lanes3 was still in sign-off when the run was stopped, so it has no release verdict.
 - The fail counts of the verification plan's Release 1.9 section come from a
   copy of the bench that goes on after a failure, which is not committed.
 - vrf_pivot_eco's goals row fails (above) and was not worked on further.
