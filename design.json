@@ -38,7 +38,7 @@
       "+test=stalls,last_alone +seed=3",
       "+test=hold_records +seed=4",
       "+test=reset_clk,reset_entry +seed=5",
-      "+test=reset_axi,reset_table +seed=6",
+      "+test=reset_axi,reset_table,reset_handshake +seed=6",
       "+test=framing +seed=7",
       "+test=registers +seed=8",
       "+test=random +seed=9",
