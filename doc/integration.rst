@@ -126,9 +126,11 @@ Resets
 ------
 
 rst_n and aresetn are asserted asynchronously and released inside the block
-through two flops of their own domain. Every ready and valid output is low
-from the fall of its reset, so the chip's reset may fall at any point of a
-cycle. Their minimum lengths are 16 clk cycles and 8 aclk cycles, with both
+through two flops of their own domain. trk_ready and res_valid are low from
+the fall of rst_n, and every AXI4-Lite ready and valid output from the fall
+of aresetn, so the chip's reset may fall at any point of a cycle. Under
+rst_n alone the AXI4-Lite outputs change only after rising aclk edges.
+Their minimum lengths are 16 clk cycles and 8 aclk cycles, with both
 clocks running (Luckau-VRF interface description, section Resets). Either
 may be asserted alone, and each port accepts a transfer in the first cycle
 after its reset has ended.

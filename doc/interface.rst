@@ -180,12 +180,14 @@ Two candidates for one slot in one event               The later one sets the se
 Solver write and vertex-record read in one cycle       The write is done first, and the record read
                                                        waits a cycle. The record order is unchanged.
 AXI transfer accepted, then rst_n alone                If the clk domain has already carried it out,
-                                                       it keeps its response, given after the reset (a
-                                                       read returns the value it read, a register
-                                                       written then holds its reset value, and a table
-                                                       entry keeps the write). Otherwise it completes
-                                                       with SLVERR and has no effect. No new transfer
-                                                       is accepted until rst_n has ended.
+                                                       it keeps its response, given after the reset if
+                                                       it was not yet offered (a read returns the value
+                                                       it read, a register written then holds its reset
+                                                       value, and a table entry keeps the write).
+                                                       Otherwise it completes with SLVERR and has no
+                                                       effect. This includes a transfer accepted at the
+                                                       first rising aclk edge of the reset. No later
+                                                       transfer is accepted until rst_n has ended.
 AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
                                                        effect, otherwise not. Its response is dropped.
                                                        Nothing is repeated after the reset. Whether it
@@ -205,8 +207,10 @@ Resets
 =========  ==================  ===================================================
 Reset      Minimum length      Ports that accept nothing while it lasts
 =========  ==================  ===================================================
-rst_n      16 clk cycles       trk (trk_ready low), res (res_valid low), AXI
-                               (all ready and valid outputs low)
+rst_n      16 clk cycles       trk (trk_ready low), res (res_valid low), AXI (no
+                               transfer is taken after the first rising aclk
+                               edge of the reset, and a response already
+                               offered stays offered)
 aresetn    8 aclk cycles       AXI (all ready and valid outputs low)
 =========  ==================  ===================================================
 

@@ -564,12 +564,15 @@ asserted asynchronously at its pin and released through two flops in its own
 domain. Every other flop resets synchronously. The clk logic takes ``rst_n``
 from a synchronizer whose second flop has no asynchronous clear, so its reset
 starts at the first clk edge after the fall and no memory pin or clock gate
-enable changes between edges. The ready and valid outputs of the ports are
-low from the fall of their resets: trk_ready and res_valid through a second
-synchronizer of ``rst_n`` on clk, the AXI4-Lite outputs through the
-synchronizer of ``aresetn`` and a third synchronizer of ``rst_n`` on aclk.
-All of them are released at the same clock edges as the logic. Each domain
-sees the other's synchronized reset through a flop of its own.
+enable changes between edges. trk_ready and res_valid are low from the fall
+of ``rst_n``, through a second synchronizer of ``rst_n`` on clk, and the
+AXI4-Lite outputs from the fall of ``aresetn``, through its synchronizer.
+``rst_n`` is not the AXI interface's reset, so the AXI4-Lite outputs see it
+through a third synchronizer, on aclk, that takes the reset at the first
+aclk edge after the fall, and they change only after aclk edges while
+``aresetn`` is high. All synchronizers are released at the same clock edges
+as the logic. Each domain sees the other's synchronized reset through a flop
+of its own.
 
 ======================  ===============================================================
 Reset                   Effect
@@ -580,14 +583,18 @@ rst_n alone             Every clk-domain flop returns to its reset value: the in
                         their reset values, counters are cleared, event parity
                         returns to 0. The memories keep their contents, which
                         are never read as valid afterwards. trk_ready and
-                        res_valid are low. An AXI transfer already accepted
-                        keeps its response if the clk domain has already
-                        carried it out, and the response is given after the
-                        reset (a read returns the value it read, a register
-                        written then holds its reset value, and a table entry
-                        keeps the write). Otherwise it completes with SLVERR
-                        and has no effect. The slave accepts no new transfer
-                        until the reset has ended.
+                        res_valid are low. The AXI slave may still accept a
+                        transfer at the first rising aclk edge after the
+                        fall, and no later one until the reset has ended. A
+                        response offered at that edge stays offered,
+                        unchanged, until its handshake, which may come during
+                        the reset. An accepted transfer keeps its response if
+                        the clk domain has already carried it out (a read
+                        returns the value it read, a register written then
+                        holds its reset value, and a table entry keeps the
+                        write). Otherwise it completes with SLVERR and has no
+                        effect. A response not yet offered is offered after
+                        the reset.
 aresetn alone           The AXI slave returns to idle with all valid and ready
                         outputs low. A transfer whose request has already reached
                         the clk domain takes effect there, and its response is

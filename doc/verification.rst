@@ -62,12 +62,18 @@ Result words                                Every accepted word equals the model
 Result hold                                 res_valid and res_data do not change until the word is accepted.
 Track input in reset                        trk_ready and res_valid are low at every rising clk edge at which
                                             rst_n is low, the first included.
-AXI in reset                                awready, wready, bvalid, arready and rvalid are low at every rising
-                                            aclk edge at which aresetn or rst_n is low, the first included.
+AXI in aresetn                              awready, wready, bvalid, arready and rvalid are low at every rising
+                                            aclk edge at which aresetn is low, the first included.
+AXI under rst_n alone                       From the second rising aclk edge of rst_n alone on, awready, wready
+                                            and arready are low, and bvalid or rvalid is high only for a
+                                            response that was held at the edge before.
+AXI between edges                           While aresetn is high, no AXI output changes except in the time step
+                                            of a rising aclk edge.
 Enable                                      trk_ready is low between events while CTRL.enable is 0, from the
                                             fourth cycle after the closing word.
 AXI responses                               Each response is OKAY or SLVERR as the section Access errors gives
-                                            it, is held until accepted, and answers an open transfer.
+                                            it, is held unchanged until accepted while aresetn is high, rst_n
+                                            alone included, and answers an open transfer.
 Registers                                   Reset values, read-back, unused bits, EVENTS, DROPPED, DISCARDED and
                                             STATUS against the model when the block is quiet.
 Idle                                        A read of STATUS that returns idle = 1 finds no event open and no
@@ -100,10 +106,11 @@ Runs
 
 Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The
 review findings are those of the Luckau-VRF design review. Sign-off takes at
-most twelve runs of a design, so the bench list pairs three runs with one
-before them (``+test=stalls,last_alone``, ``+test=reset_clk,reset_entry`` and
-``+test=reset_axi,reset_table``). The second of a pair starts after both
-resets with the sources idle, and each run can also be given alone.
+most twelve runs of a design, so the bench list puts four runs behind
+others (``+test=stalls,last_alone``, ``+test=reset_clk,reset_entry`` and
+``+test=reset_axi,reset_table,reset_handshake``). Each later run of a group
+starts after both resets with the sources idle, and each run can also be
+given alone.
 
 ================  =========================================================  ================================================  ================
 Run               Drives                                                     Checks beyond the result words                    Covers
@@ -139,14 +146,21 @@ last_alone        An event on a slot of 0 to 8 whose last track comes after  Non
                   rate or behind its candidate alone, followed back to back  its solve
                   by an event of the other parity and by one of 12 tracks
                   from another vertex on the same slot
-reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    Ports low from the first edge of each reset, a    R5, R6
-                  both streams would transfer, then rst_n and aresetn        held response dropped by aresetn and given once
-                  falling 250 or 750 ps into either clk cycle of an aclk     unchanged after rst_n, first access and
-                  period with the slave idle or holding a write or a read    registers after each reset
-                  response, 24 cases
+reset_entry       rst_n falling 250 or 750 ps into 16 clk cycles in which    trk_ready and res_valid low from the first clk    R5, R6
+                  both streams would transfer, then rst_n and aresetn        edge of rst_n, AXI outputs low from the first
+                  falling 250 or 750 ps into either clk cycle of an aclk     aclk edge of aresetn, a held response dropped by
+                  period with the slave idle or holding a write or a read    aresetn and kept offered unchanged through rst_n
+                  response, 24 cases                                         and taken once after it, first access and
+                                                                             registers after each reset
 reset_table       rst_n of its minimum length falling 250 and 750 ps into    The entry wholly old or new as its response       R5
                   each clk cycle from the handshake of a table entry's high  says, a neighbour and the other tables' entries
                   word to its response, for each table at each time          unchanged, the memory wrappers' pin check
+reset_handshake   rst_n alone falling 250 or 750 ps into either clk cycle    A transfer taken at the first aclk edge of the    R5
+                  of an aclk period, with a write or read offered after the  reset and answered with SLVERR after it, BEAM_X
+                  aclk edge before, or with a held write or read response    at its reset value, a held response taken once,
+                  that the master accepts at the next aclk edge or at the    unchanged, at the edge at which the master
+                  fifth inside the reset, 24 cases                           accepts it, first access and registers after
+                                                                             each reset
 framing           Words before ``first``, events of 32, 32 and 5             DROPPED of 3, STATUS.overflow and discard,        R2, R7
                   candidates with tracks on all 32 slots, an empty slot,     DISCARDED, CLEAR, parity timing
                   singular slots, a repeated and two late candidates, a
@@ -908,6 +922,28 @@ cycles after its handshake got SLVERR and left the entry, and one met from
 4.25 cycles on got OKAY and wrote it. After the mend the boundary lies
 between 2.75 and 3.25 cycles, one clk edge earlier, because the clk logic
 takes the reset at the first edge after the fall.
+
+Release 1.10
+------------
+
+Release 1.10 mends the AXI port under rst_n alone, which changed its
+outputs at the fall of rst_n, between aclk edges, and withdrew a held
+response until the reset ended. The new run reset_handshake and the new
+monitor checks were run on the RTL before the mend (commit 9dd9c0d) with the
+twice-patched bench at two, three and four lanes, and on the mended RTL.
+Before the mend, reset_handshake, reset_entry, reset_clk and reset_axi each
+stop at the check of outputs between edges (reset_handshake at its first
+case, an output changing 250 ps after the aclk edge). With that check taken
+out of a copy of the bench, reset_handshake stops at its first case because
+the write offered after A0 is not taken at A1. On the mended RTL the four
+runs, pivot_min and pivot_clamp pass at two, three and four lanes.
+
+A copy of the mended slave without the flop that keeps a held write response
+offered fails reset_handshake on the monitor's response hold check, with the
+response withdrawn inside the reset. A copy without the rst_n gate of the
+ready outputs fails on the check of readies after the first aclk edge, and a
+copy that shows a response raised during rst_n fails on the check that no
+response is raised. These copies are not kept in the tree.
 
 Readings of the specification
 -----------------------------
