@@ -62,7 +62,7 @@ reason = "the interface ignores AXI4-Lite protection: every access is allowed wh
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously at its pin and released through three two-flop synchronizers: the clk logic's, whose output stage takes the reset at the next clk edge, the clk ports', and the AXI port's on aclk"
+reason = "asserted asynchronously at its pin and released through three two-flop synchronizers: the clk logic's and the AXI port's on aclk, whose output stages take the reset at the next edge of their clocks, and the clk ports'"
 
 [[crossing]]
 scheme = "reset"
