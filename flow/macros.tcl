@@ -138,14 +138,21 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout
 }
 
-# Rows that reach the keep-out end at its west side, so that neither end caps nor rails enter it.
+# Rows that reach the keep-out end at its west side, so that neither end caps nor rails enter it. Where
+# MONITOR_HALO is set, the rows keep that distance from its west and south sides.
+set monitor_halo 0
+if {[info exists ::env(MONITOR_HALO)]} {
+  set monitor_halo [expr {round($::env(MONITOR_HALO) * $dbu)}]
+}
 lassign $keepout keep_x0 keep_y0
+set row_end [expr {$keep_x0 - $monitor_halo}]
+set row_floor [expr {$keep_y0 - $monitor_halo}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keep_y0 || [$box xMax] <= $keep_x0} continue
+  if {[$box yMax] <= $row_floor || [$box xMax] <= $row_end} continue
   lassign [$row getOrigin] row_x row_y
   set spacing [$row getSpacing]
-  set sites [expr {($keep_x0 - $row_x) / $spacing}]
+  set sites [expr {($row_end - $row_x) / $spacing}]
   set row_name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]

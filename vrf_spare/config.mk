@@ -16,3 +16,9 @@ export SPARE_PIN_WINDOWS = 0 44.16 21.03 60.48 193.30 19.76 213.30 43.29
 # global routing was left a track over at two gcell edges, beside the group above the west bank column
 # and in the channel under event buffer 0, and 0.74 routes with none.
 export PLACE_DENSITY = 0.74
+# MONITOR HALO
+# On the netlist with the AXI port's reset at aclk edges, global routing was left a track over at one
+# gcell edge at the south-west corner of the monitor keep-out, where input unit cells stood against both
+# of its sides and their nets turned the corner past its M1 to M7 obstruction. The rows end 2.16 um, the
+# macros' own halo, short of those sides.
+export MONITOR_HALO = 2.16
