@@ -102,12 +102,12 @@ except = ["u_regs.pivot_min*"]
 reason = "u_regs.pivot_min[4:0] are the five flops of PIVOT_MIN, added on the register bank's clock leaves beside the command_data flops that feed them"
 
 # ECO TARGETS
-# From the dry run of the ECO's selection on the rebuilt release 1.1 database (make eco-dry): 92 cells of
-# the change and 83 touched and 97 new nets, with an allowance of 57 repair buffers and 10 antenna diodes,
+# From the dry run of the ECO's selection on the rebuilt release 1.1 database (make eco-dry): 88 cells of
+# the change and 90 touched and 93 new nets, with an allowance of 57 repair buffers and 10 antenna diodes,
 # two nets for each, and a fifth of the nets again for neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 159
+max = 155
 
 [[goal]]
 figure = "cells_removed"
@@ -115,4 +115,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 350
+max = 354
