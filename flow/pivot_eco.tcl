@@ -667,15 +667,32 @@ while {$changes} {
   }
 }
 
+# A cell's output net carries the paths of all its late inputs, so it weighs as much as they do together,
+# and four times that where it drives a changed register's D pin. Placed among its inputs instead, the
+# last cell before failed_d2 can land 20 um from the pin, and the late fail paths then need buffers.
+array unset d_net
+dict for {port target} $outputs {
+  set d_net([dict get $nets $port]) 1
+}
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $logic_insts {
     set sum_x 0.0
     set sum_y 0.0
     set total 0.0
+    set late_inputs 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$iterm isOutputSignal] && ![info exists static($net)]} {
+        incr late_inputs
+      }
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       set weight [expr {[info exists static($net)] ? 0.05 : 1.0}]
+      if {[$iterm isOutputSignal] && ![info exists static($net)]} {
+        set weight [expr {max(1.0, $late_inputs) * ([info exists d_net($net)] ? 4.0 : 1.0)}]
+      }
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
