@@ -185,9 +185,9 @@ AXI transfer accepted, then rst_n alone                If the clk domain has alr
                                                        it read, a register written then holds its reset
                                                        value, and a table entry keeps the write).
                                                        Otherwise it completes with SLVERR and has no
-                                                       effect. This includes a transfer accepted at the
-                                                       first rising aclk edge of the reset. No later
-                                                       transfer is accepted until rst_n has ended.
+                                                       effect, as a transfer accepted at the first
+                                                       rising aclk edge of the reset always does. No
+                                                       later transfer is accepted until rst_n has ended.
 AXI transfer accepted, then aresetn alone              If its request reached the clk domain it takes
                                                        effect, otherwise not. Its response is dropped.
                                                        Nothing is repeated after the reset. Whether it

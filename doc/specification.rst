@@ -1215,6 +1215,12 @@ the group above the west bank column. The lower target spreads the movable
 cells a little wider around the fixed groups, and at 0.74 global routing has
 no overflow.
 
+The rows that reach the monitor keep-out end 2.16 um, the macros' halo,
+short of its west and south sides (MONITOR_HALO). On the netlist of release
+1.10, input unit cells stood against both sides, and global routing was left
+one track over at the gcell edge of the keep-out's south-west corner, where
+their nets turn past its M1 to M7 obstruction.
+
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
