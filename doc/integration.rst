@@ -371,29 +371,30 @@ compared port by port with the flat timing of the level's final netlist and
 SPEF (Luckau-VRF specification, section Hand-off contract: pin tables and
 timing models). Most ports agree within the tolerance of 5 ps. The ports
 beyond it are listed in ``signoff/pending`` with their figures, and the
-run record of release 1.9 gives every level and corner. A chip that times
+run record of release 1.10 gives every level and corner. A chip that times
 the block by its models must allow for the following:
 
 - The models' delay arcs (clock to output and the clock tree path) are
   nominal, while their setup and hold checks already carry the block's
   OCV. The chip's own derates apply to the delay arcs. With the block's 5%
-  the outputs agree with the flat timing within 4 ps, and left nominal they
-  read up to 37 ps of setup and 32 ps of hold better at SS.
+  the outputs agree with the flat timing within 5 ps but for a few AXI4-Lite
+  outputs that read worse (below), and left nominal they read up to 38 ps of
+  setup and 29 ps of hold better at SS.
 - scan_in, rst_n and aresetn are bounded inside the block (1,000 ps and 300
   ps from the pin, clock latency ignored), and the block's sign-off meets
   those bounds. The models hold them as setup and recovery arcs that carry
-  the clock insertion, and read 135 to 317 ps better than the flat timing.
+  the clock insertion, and read 129 to 318 ps better than the flat timing.
   Their figures in a top timed with the models must not be taken as
   margin.
 - The track inputs' nets inside the block are long (20 to 32 fF at the
   pin), and the models reduce them to a pin capacitance. On hold the
-  models read up to 11.5 ps better than the flat timing (vrf_compact at
+  models read up to 10.1 ps better than the flat timing (vrf_compact at
   SS), so a top timed with the models keeps 13 ps of hold margin at the
   track pins, or times the block flat from its netlist and SPEF.
 - Elsewhere a model beyond the tolerance reads worse than the flat timing,
-  by up to 21 ps. The layout tool that writes the models times a cell with
+  by up to 28 ps. The layout tool that writes the models times a cell with
   two inputs on one net more pessimistically than OpenSTA, and reads
-  res_ready's paths slower in some levels.
+  res_ready's paths and s_axi_bvalid's hold slower in some levels.
 - The models carry arcs to scan_out, which the function mode leaves
   untimed by a false path, because the writer leaves out exceptions that
   end at a pin. The chip keeps that false path in its function mode.
