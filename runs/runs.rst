@@ -83,4 +83,12 @@ compact, keep-outs (5d9c133)    final      +37.7     0         +13.5      0     
 spare, keep-outs (5d9c133)      final      +38.6     0         +13.5      0         0    62,150  9,299      release_1_9.rst
 vrf, mended RTL (5d9c133)       final      +43.9     0         +13.2      0         0    62,999  9,305      release_1_9.rst
 record run 1.9 (9344a82)        sign-off   +53.3     0         +13.4      0         0    62,999  9,305      release_1_9.rst
+spare, AXI mend (8e76562)       global rt  +32.3     0         -          1         -    -       -          release_1_10.rst
+spare, monitor halo (8c4bd2f)   global rt  +38.0     0         -          0         -    -       -          release_1_10.rst
+spare, no hold ECO (8c4bd2f)    final      +44.1     0         -0.8       0         0    61,525  9,265      release_1_10.rst
+spare, hold ECO (6187335)       final      +44.1     0         +11.9      0         0    61,526  9,266      release_1_10.rst
+ECO, mean placement (7012454)   final      +12.6     0         +13.6      0         0    -       -          release_1_10.rst
+ECO, load weights (42534b7)     final      +37.4     0         +13.6      0         0    64,774  9,485      release_1_10.rst
+vrf, AXI mend (42534b7)         final      +37.3     0         +13.6      0         0    64,661  9,473      release_1_10.rst
+record run 1.10 (5c7aa9f)       sign-off   +54.7     0         +13.6      0         0    64,661  9,473      release_1_10.rst
 ==============================  =========  ========  ========  =========  ========  ===  ======  =========  =====================
