@@ -51,9 +51,10 @@ write or a read offered after the edge before, or with a held write or read
 response that the master accepts at the next edge or at the fifth, 24 cases.
 
 On the RTL before the mend (commit 9dd9c0d), under the project's simulator
-and sign-off's, ``reset_handshake``, ``reset_entry``, ``reset_clk`` and
-``reset_axi`` stop at the check of outputs between edges, at two, three and
-four lanes:
+at two, three and four lanes, ``reset_handshake``, ``reset_entry``,
+``reset_clk`` and ``reset_axi`` stop at the check of outputs between edges,
+and ``reset_handshake`` does the same under sign-off's simulator at two
+lanes:
 
 .. code-block:: text
 
