@@ -170,9 +170,12 @@ Record run
 ``make -k -j 3 SIGNOFF_FLAGS=--record SIGNOFF_THREADS=4`` with the seven
 sign-off targets, in the working build of commit 5c7aa9f, beside ``make
 checks`` at three threads, and vrf_1100 again on its own at commit 951440c
-(``SIGNOFF_FLAGS=--record SIGNOFF_THREADS=4``). vrf_lanes3 ran from the
-bench copy of 5c7aa9f; the later commit changes only the time comparisons
-of reset_handshake, which read the same at 1.0 ns. The run wrote its figures
+(``SIGNOFF_FLAGS=--record SIGNOFF_THREADS=4``). vrf, vrf_metal_eco and
+vrf_lanes3 were signed off once more at commit 4d51200, the final bench
+(``SIGNOFF_THREADS=5``), with the same verdicts and figures. vrf_pivot_eco,
+vrf_compact and vrf_spare ran with the bench of 5c7aa9f, which differs only
+in reset_handshake's time tolerance, the same at 1.0 ns, and one comment.
+The run wrote its figures
 to ``runs/signoff.csv``. Setup of clk at SS, hold at FF (the worse mode),
 power in the workload window at TT and the worst static drop, release 1.9's
 record figures before the arrow:
