@@ -44,9 +44,8 @@ vrf_pivot_eco (not signed off): 28 passed; open: equiv``, release 1.2's tool
 row (62 registers undecided after 1,421 s). vrf_pivot_eco's goals now pass
 (223 nets rerouted against 354). Every project check passed on all seven,
 the timing model check read open with every finding listed, and
-check_eco_margins passed. No release run was made. At commit 951440c
-``.ci/run`` passed all 40 steps in 1,112 s with two or three sign-off runs
-beside it (``runs/release_1_10.rst``).
+check_eco_margins passed. No release run was made. At commit a4fc236
+``.ci/run`` passed all 40 steps in 970 s (``runs/release_1_10.rst``).
 
 ====================  ==================  ==================  ================
 Level                 Setup at SS (ps)    Hold at FF (ps)     Power (mW)

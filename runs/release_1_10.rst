@@ -242,7 +242,9 @@ CI
 vrf_lanes3's and vrf_1100's sign-off runs (and for its first 14 minutes
 vrf_metal_eco's) ran beside it at four threads each: ``ci: 40 passed, 0
 failed, 0 not run`` in 1,112 s. The twice-patched bench with its mutants set
-that time (1,111 s).
+that time (1,111 s). In a fresh clone of commit a4fc236, the record's last
+commit, on the otherwise idle machine: ``ci: 40 passed, 0 failed, 0 not
+run`` in 970 s.
 
 Not done
 --------
